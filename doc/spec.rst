@@ -1,0 +1,294 @@
+Hautmont-ATU specification
+==========================
+
+The ATU is the shared-memory atomic unit of one GPU compute unit. It holds
+64 KB of shared memory in 16 banks, takes one 16-lane atomic request per cycle
+from the vector pipe, and answers returning atomics on a 16-lane return link.
+It is built in ASAP7 at 800 MHz as a top level, ``atu``, that holds eight
+copies of one hardened partition, ``atu_partition``. Each partition holds two
+banks of two ``fakeram_256x64`` macros, so the design has 32 macros.
+
+The ports, op codes, address map, ordering rules and registers are in the
+Hautmont-ATU interface note. This document gives the structure, the pipeline,
+the floorplan, the clocks and the power grid, and derives their sizes and
+margins.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Module
+     - Work
+   * - top
+     - request buffer
+     - ``atu_request_buffer``
+     - two-entry beat FIFO, ``req_ready`` from a flop
+   * - top
+     - grouping
+     - ``atu_group``
+     - bank decode, 120 dword compares, FP32 add groups, compare staging
+   * - top
+     - serializer
+     - ``atu_serializer``
+     - pending-lane mask, pass selection, issue register
+   * - top
+     - return
+     - ``atu_return``
+     - OR merge of the eight result buses, tag delay line, ``ret_`` register
+   * - top
+     - BIST and APB
+     - ``atu_mbist_control``, ``atu_apb``
+     - start handshake, status, synchronizers
+   * - partition
+     - capture
+     - ``atu_partition``
+     - issue bus registered at the partition edge
+   * - partition
+     - compaction and tree
+     - ``atu_reduce``, ``atu_compact``, ``atu_tree``
+     - each bank's group packed onto ``N`` tree inputs and reduced
+   * - partition
+     - bank
+     - ``atu_bank``
+     - row registers, write registers, forwarding, two-stage RMW ALU
+   * - partition
+     - ALU
+     - ``atu_op_unit``, ``atu_fp_add``
+     - integer and FP32 ops in two stages
+   * - partition
+     - memory
+     - ``atu_sram``
+     - one macro behind its BIST input mux
+   * - partition
+     - memory BIST
+     - ``atu_mbist``
+     - March C- on the partition's four macros
+
+Pipeline
+--------
+
+A pass is the set of lanes that the serializer sends to the partitions in one
+cycle. Every pass takes the same number of stages, so passes never overtake
+each other and returns leave in order without a reorder buffer. Edges count
+from E0, at which the request's last beat is accepted. ``T`` is the number of
+tree stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Place
+   * - E0
+     - input buffer
+     - top, west end
+   * - E1
+     - group register
+     - top
+   * - E2, E3
+     - issue register (one pass each)
+     - top
+   * - I+1
+     - capture
+     - partition
+   * - I+2
+     - compaction
+     - partition
+   * - I+3 to I+2+T
+     - tree
+     - partition
+   * - I+3+T
+     - macro access
+     - partition
+   * - I+4+T
+     - ALU stage 1, result register
+     - partition
+   * - I+5+T
+     - ALU stage 2 into the row register; ``ret_`` register
+     - partition; top, west end
+
+FP32 add needs two stages per tree level, and integer lanes are delayed to
+match, so ``T`` is 2 for ``N`` = 2 and 4 for ``N`` = 3 or 4.
+
+Latency
+~~~~~~~
+
+A spread request has lanes in both macros of its banks. It issues at E2 for one
+macro and at E3 for the other, and its last beat loads the ``ret_`` register at
+E3 + 5 + T. For ``N`` = 4 that is E12, 12 cycles. A compare-and-swap issues
+after its second beat like any other request and returns 13 cycles after its
+first beat. The limit is 14 cycles, so ``N`` = 5 (``T`` = 6) would miss it by
+one cycle for compare-and-swap.
+
+Throughput
+~~~~~~~~~~
+
+Each macro is read in every other cycle (its phase) and written in the cycles
+between, so a bank takes one dword a cycle as long as its passes alternate
+macros. A spread request puts one lane in each bank and needs one cycle for
+each macro, so it issues in two cycles: 16 lanes every two cycles, 8
+lane-atomics a cycle. This holds for every op, because compare-and-swap sends
+its compare values on wires of its own and its first beat uses no issue cycle.
+
+Lanes on one dword go one group of ``N`` a pass when they do not return, and one
+lane a pass when they do. Passes to one macro are two cycles apart, so 16
+non-returning lanes on one word take 4 passes (8 cycles) and 16 returning ones
+take 16 passes (32 cycles).
+
+Bank pipeline
+~~~~~~~~~~~~~
+
+Every pass to a macro arrives in that macro's read slot, so the macro's port
+does one read and one write in every two cycles and never needs arbitration.
+Each op lands its new row in the macro's row register ``Q`` two cycles after
+the access, integer and FP alike. The next pass to the same macro comes two
+cycles later and finds the row there. A row leaves ``Q`` through the write
+register ``W`` at the macro's next access and is written one cycle later, unless
+the next pass continues the run on the same row. The forwarding rules in the
+interface note follow from this timing. Because each macro has its own ``Q``,
+an FP result and an integer result never land on one register in the same
+cycle.
+
+The integer path is one cycle from the macro's read data to the ALU's stage
+register: the row-half select, a 32-bit add or compare and the result select.
+The macro's clock-to-output is 218 ps in its typical view, 240 ps with the 10%
+derate for a typical-only view, which leaves about 930 ps of the 1,210 ps left
+after setup uncertainty for the mux and ALU stage 1.
+
+Sizing parameter
+~~~~~~~~~~~~~~~~
+
+``TREE_INPUTS`` (``N``) sets the tree's inputs and the size of FP32 add groups.
+It is set in the package ``atu_pkg``. Values 2 to 4 meet the latency limit. The
+choice and the cell counts of each trial synthesis are recorded in the runs.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle. Two rows of four partitions lie above and below a
+horizontal spine of top logic. South-row partitions are placed R0 and
+north-row ones MX, so that every partition's pin edge faces the spine. The
+request and return pins are on the west edge at the spine's end. APB, scan and
+``mbist_mode`` are on the south edge near its middle. The clock enters at the
+southwest corner.
+
+Partition
+~~~~~~~~~
+
+At the plan's estimate of 27,000 cells of about 0.11 um\ :sup:`2` the cells
+take 2,970 um\ :sup:`2`. The four macros take 4 x 16.72 x 42 = 2,809
+um\ :sup:`2`. At 54% utilization over the core that is 10,700 um\ :sup:`2`, for
+example 124 x 86 um. The outline is recomputed from each synthesis.
+
+The macros stand upright along the edge away from the spine, in two facing
+pairs, one pair a bank, with a 12 um channel between the pin edges of a pair.
+The channel holds only the macro input flops and their hold buffers. Each
+bank's ALU sits at the channel's mouth, the tree above it, and the capture
+registers and compaction nearest the pin edge. Signal pins are on M3 and M5
+along the spine edge, issue pins in the middle and result pins to both sides,
+with the clock pin at the centre. Partitions route on M2 to M6. Origins and
+widths are multiples of 0.432 um, the least common multiple of the M3 (0.036),
+M5 (0.048) and site (0.054) pitches, so that partition pins lie on the top's
+tracks.
+
+Spine
+~~~~~
+
+The issue bus carries 16 x (10 + 32 + 32) bits of index, operand and compare
+value, plus about 8 control bits, to all eight partitions: 1,192 wires. Each
+partition also gets its own 32-bit lane select, 256 wires at the west end. The
+result merge brings 529 bits from every column. About 1,980 horizontal wires
+therefore pass the west end of the spine. In 80 um, M4 (0.048 um pitch) and M6
+(0.064 um pitch) give 1,666 + 1,250 = 2,916 tracks before straps, so the spine
+is 68% full there and emptier to the east.
+
+Clock
+~~~~~
+
+The trunk runs from the southwest corner up the west edge gap and along the
+spine to the die centre, and a balanced tree reaches the eight partition clock
+pins and the top's registers. The longest path is about 640 um of trunk. At
+about 50 ps per 100 um on M6 and M7 that is 320 ps, and a partition's own tree
+adds about 200 ps, against the 595 ps insertion limit. SRAM clock pins are
+disconnected before clock tree synthesis and joined to the register tree after
+it.
+
+Power
+-----
+
+Bumps sit on a 50 um grid over the whole die, VDD and VSS alternating in a
+checkerboard, the first at (25, 25) um. M9 (vertical) and M8 (horizontal)
+straps run under the bump columns and rows, and M7 straps join them to the
+partitions' M6 straps, which are the partitions' supply pins. Partitions use M1
+and M2 rails with M5 and M6 straps, and the M5 straps cross the macros' M4
+supply bars.
+
+Static drop scales with current. The limit is 3% at 1.25 times the worse
+power-virus load, which is 2.4% at the load's own power. We give 0.6% to the
+partition's grid and 1.8% to the top, and these are the limits that sign-off
+holds at the workload's power. The two virus loads are:
+
+* FP32 adds from all lanes to spread addresses, operands toggling every cycle
+  (the ``workload`` run);
+* March C- on all 32 macros at once, each macro taken as 3 mW when accessed
+  every cycle (the ``mbist`` run).
+
+The southwest partitions are the expected hot spot, beside the clock trunk's
+buffers.
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+     - Modes
+   * - ``req_`` inputs and ``req_ready``
+     - 0.5 ns against ``clk``
+     - func, mbist
+   * - ``ret_`` outputs
+     - 0.625 ns against ``clk``
+     - func, mbist
+   * - APB
+     - 4.0 ns against ``pclk``
+     - func, mbist
+   * - every port
+     - 5.0 ns against ``scan_clk``
+     - shift
+   * - partition ``issue_`` inputs
+     - 0.7 ns against ``clk``
+     - func, mbist
+   * - partition ``result_`` outputs
+     - 0.7 ns against ``clk``
+     - func, mbist
+
+Uncertainty is 40 ps setup and 10 ps hold on ``clk`` and 300 ps setup on
+``pclk`` and ``scan_clk``. Setup is closed at SS (0.63 V, 100 C) and hold at SS
+and FF, with 5% on-chip variation. Clock skew is at most 100 ps and insertion
+delay at most 595 ps from the corner pin. SLVT cells are at most 25% of the
+cells.
+
+The partition budgets split the spine's cycle. The issue register at the west
+end drives about 450 um of wire to the farthest partition, with repeaters,
+which leaves the 0.55 ns after the 0.7 ns input budget for the wire. The result
+register drives the OR merge back along the spine within the same split.
+
+Test and memory BIST
+--------------------
+
+Every flop except the reset synchronizers is a scan flop. Each partition has 4
+chains, and the top has 16, each made of two partition chains and a share of
+the top's flops, with a lockup latch where a chain crosses clock trees. In
+shift mode ``scan_mode`` and ``scan_en`` are 1 and clock muxes give
+``scan_clk`` to the core and APB trees. The BIST controller's clock gate takes
+``scan_en`` on its test enable.
+
+Memory BIST runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
+up r0) on the four macros of every partition in parallel, 2,560 accesses. The
+start, done and fail crossing and the register map are in the interface note.

@@ -1,0 +1,30 @@
+include = "signoff/atu.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/atu/synth/1_synth.v"
+odb = "build/atu/final/6_final.odb"
+gds = "build/atu/final/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+[[macro]]
+name = "atu_partition"
+lef = "build/atu/abstract/atu_partition.lef"
+gds = "build/atu_partition/final/6_final.gds"
+lib = { slow = "build/atu/abstract/atu_partition_slow.lib", fast = "build/atu/abstract/atu_partition_fast.lib", typical = "build/atu/abstract/atu_partition_typical.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/atu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/atu_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/constraints/atu_mbist.sdc"]

@@ -1,0 +1,1040 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of the atomic unit, one test a run.
+module atu_tb;
+
+  // SPECIFICATION FIGURES
+  localparam int LANES = 16;
+  localparam logic [3:0] OP_XCHG = 4'd8;
+  localparam logic [3:0] OP_FADD = 4'd9;
+  localparam logic [3:0] OP_CAS = 4'd12;
+  localparam int LATENCY_LIMIT = 14;
+  localparam int READY_EDGE = 4;        // edge 1 is the first to sample rst_n high
+  localparam real THROUGHPUT_TARGET = 8.0;
+  localparam int TREE_INPUTS = 4;       // association used by the generated vectors
+  localparam int BIST_CYCLES = 10 * 256;
+  localparam logic [11:0] CTRL = 12'h000;
+  localparam logic [11:0] STATUS = 12'h004;
+  localparam logic [11:0] CONFIG = 12'h008;
+
+  // VECTOR FILES
+  localparam int FIELDS = 6 + 3 * LANES;
+  localparam int MAX_REQUESTS = 400;
+  localparam int MAX_RETURNS = 300;
+  localparam logic [7:0] QUIET = 8'h01;
+  localparam logic [7:0] CORE_RESET = 8'h02;
+  localparam logic [7:0] WORKLOAD = 8'h04;
+  localparam logic [7:0] MEASURE = 8'h08;
+  localparam logic [7:0] MARK = 8'h10;
+
+  // RUN LIMITS
+  localparam int CYCLE_LIMIT = 60000;
+  localparam int STALL_LIMIT = 2000;
+  localparam int QUIET_CYCLES = 400;
+  localparam int WARMUP_CYCLES = 96;
+  localparam int WINDOW_CYCLES = 1200;
+  localparam int APB_WAIT_LIMIT = 4000;
+
+  typedef struct packed {
+    logic [15:0] number;           // record in the vector file
+    logic [7:0] flags;
+    logic [3:0] op;
+    logic returning;
+    logic [15:0] mask;
+    logic [7:0] tag;
+    logic [15:0] gap;
+    logic [255:0] address;
+    logic [511:0] operand;
+    logic [511:0] compare;
+    logic [15:0] expect_index;
+  } request_t;
+
+  typedef struct packed {
+    request_t request;
+    logic [31:0] accepted;         // edge that took the first beat
+  } pending_t;
+
+  // DUT PORTS
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic req_valid = 1'b0;
+  logic req_ready;
+  logic [3:0] req_op = '0;
+  logic req_return = 1'b0;
+  logic [15:0] req_mask = '0;
+  logic [255:0] req_addr = '0;
+  logic [511:0] req_data = '0;
+  logic [7:0] req_tag = '0;
+  logic req_last = 1'b0;
+  logic ret_valid;
+  logic [15:0] ret_lane_mask;
+  logic [511:0] ret_data;
+  logic [7:0] ret_tag;
+  logic ret_last;
+  logic pclk = 1'b0;
+  logic presetn = 1'b0;
+  logic [11:0] paddr = '0;
+  logic psel = 1'b0;
+  logic penable = 1'b0;
+  logic pwrite = 1'b0;
+  logic [31:0] pwdata = '0;
+  logic [31:0] prdata;
+  logic pready;
+  logic pslverr;
+  logic mbist_mode = 1'b0;
+  logic scan_clk = 1'b0;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  atu dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_op(req_op),
+    .req_return(req_return),
+    .req_mask(req_mask),
+    .req_addr(req_addr),
+    .req_data(req_data),
+    .req_tag(req_tag),
+    .req_last(req_last),
+    .ret_valid(ret_valid),
+    .ret_lane_mask(ret_lane_mask),
+    .ret_data(ret_data),
+    .ret_tag(ret_tag),
+    .ret_last(ret_last),
+    .pclk(pclk),
+    .presetn(presetn),
+    .paddr(paddr),
+    .psel(psel),
+    .penable(penable),
+    .pwrite(pwrite),
+    .pwdata(pwdata),
+    .prdata(prdata),
+    .pready(pready),
+    .pslverr(pslverr),
+    .mbist_mode(mbist_mode),
+    .scan_clk(scan_clk),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // CLOCKS
+  real period_ns = 1.25;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.25;
+    end
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The APB and scan clocks start off the core grid so that no edges meet.
+  initial begin
+    #2.9;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  initial begin
+    #6.7;
+    forever #5.0 scan_clk = ~scan_clk;
+  end
+
+  // RESULT
+  string test = "";
+  logic failed = 1'b0;
+
+  task automatic fail(input string reason);
+    if (!failed) begin
+      $display("BENCH FAIL %s: %s", test, reason);
+    end
+    failed = 1'b1;
+    $finish;
+  endtask
+
+  // mbist_mode is a static pin that may change only under core reset
+  always @(mbist_mode) begin
+    assert (rst_n == 1'b0)
+    else fail("mbist_mode changed while rst_n was high");
+  end
+
+  // VECTORS
+  logic [31:0] request_words [0:MAX_REQUESTS * FIELDS + 1];
+  logic [31:0] expect_words [0:MAX_RETURNS * (LANES + 1) + 1];
+  int request_count = 0;
+  int expect_count = 0;
+
+  task automatic load_vectors();
+    string request_file;
+    string expect_file;
+    request_file = {"tests/cases/", test, "_req.hex"};
+    expect_file = {"tests/cases/", test, "_exp.hex"};
+    request_words[0] = '1;
+    expect_words[0] = '1;
+    $readmemh(request_file, request_words);
+    $readmemh(expect_file, expect_words);
+    request_count = int'(request_words[0]);
+    expect_count = int'(expect_words[0]);
+    if (request_count < 1 || request_count > MAX_REQUESTS) begin
+      fail($sformatf("cannot read %s", request_file));
+    end
+    if (expect_count < 0 || expect_count > MAX_RETURNS) begin
+      fail($sformatf("cannot read %s", expect_file));
+    end
+    if (int'(request_words[1 + request_count * FIELDS]) != request_count) begin
+      fail($sformatf("%s is truncated", request_file));
+    end
+    if (int'(expect_words[1 + expect_count * (LANES + 1)]) != expect_count) begin
+      fail($sformatf("%s is truncated", expect_file));
+    end
+  endtask
+
+  function automatic logic returns(input request_t request);
+    return request.returning || request.op == OP_XCHG || request.op == OP_CAS;
+  endfunction
+
+  function automatic request_t record(input int number, input int expect_index);
+    request_t request;
+    int base;
+    base = 1 + number * FIELDS;
+    request.number = 16'(number);
+    request.flags = request_words[base][7:0];
+    request.op = request_words[base + 1][3:0];
+    request.returning = request_words[base + 2][0];
+    request.mask = request_words[base + 3][15:0];
+    request.tag = request_words[base + 4][7:0];
+    request.gap = request_words[base + 5][15:0];
+    for (int k = 0; k < LANES; k++) begin
+      request.address[16 * k +: 16] = request_words[base + 6 + k][15:0];
+      request.operand[32 * k +: 32] = request_words[base + 6 + LANES + k];
+      request.compare[32 * k +: 32] = request_words[base + 6 + 2 * LANES + k];
+    end
+    request.expect_index = 16'(expect_index);
+    return request;
+  endfunction
+
+  // RANDOM DATA
+  function automatic logic [31:0] xorshift(input logic [31:0] state);
+    logic [31:0] next;
+    next = state;
+    next = next ^ (next << 13);
+    next = next ^ (next >> 17);
+    next = next ^ (next << 5);
+    return next;
+  endfunction
+
+  logic [31:0] junk_state = 32'h9E3779B9;
+
+  function automatic logic [31:0] junk();
+    junk_state = xorshift(junk_state);
+    return junk_state;
+  endfunction
+
+  // CORE CYCLE STATE
+  int unsigned cycle = 0;
+  int unsigned reset_edges = 0;
+  int unsigned since_release = 0;
+  logic reset_seen = 1'b0;
+  int unsigned stall_cycles = 0;
+
+  // DRIVER STATE
+  request_t offer_queue [$];
+  request_t current;
+  logic offer_busy = 1'b0;
+  logic second_beat = 1'b0;
+  logic hold_idle = 1'b0;
+  int unsigned gap_left = 0;
+  int unsigned first_beat_edge = 0;
+  int unsigned last_accept_edge = 0;
+  int unsigned accepted_requests = 0;
+  longint unsigned workload_lanes = 0;
+
+  // MONITOR STATE
+  pending_t return_queue [$];
+  logic [15:0] returned = '0;
+  int unsigned checked_returns = 0;
+  int unsigned dropped_returns = 0;
+  int unsigned measured = 0;
+  int unsigned worst_latency = 0;
+
+  // RETURN CHECK
+  function automatic logic [31:0] lane_word(input logic [511:0] data, input int k);
+    return data[32 * k +: 32];
+  endfunction
+
+  function automatic logic [13:0] dword_of(input request_t request, input int k);
+    return request.address[16 * k + 2 +: 14];
+  endfunction
+
+  task automatic check_return();
+    pending_t head;
+    request_t request;
+    logic [15:0] open_lanes;
+    logic [15:0] banks_seen;
+    logic [31:0] got;
+    logic [31:0] want;
+    logic [15:0] check;
+    int base;
+    int macro;
+    int latency;
+
+    for (int k = 0; k < LANES; k++) begin
+      if (!ret_lane_mask[k] && lane_word(ret_data, k) != '0) begin
+        fail($sformatf("ret_data lane %0d is %h outside ret_lane_mask %h", k, lane_word(ret_data, k), ret_lane_mask));
+      end
+    end
+    if (!ret_valid) begin
+      return;
+    end
+
+    if (return_queue.size() == 0) begin
+      fail($sformatf("return beat tag %h mask %h with no returning request outstanding", ret_tag, ret_lane_mask));
+    end
+    head = return_queue[0];
+    request = head.request;
+    if (ret_tag != request.tag) begin
+      fail($sformatf("request %0d: ret_tag %h, expected %h", request.number, ret_tag, request.tag));
+    end
+    open_lanes = request.mask & ~returned;
+    if ((ret_lane_mask & ~open_lanes) != '0) begin
+      fail($sformatf("request %0d: ret_lane_mask %h, lanes still open %h", request.number, ret_lane_mask, open_lanes));
+    end
+    if (ret_lane_mask == '0 && request.mask != '0) begin
+      fail($sformatf("request %0d: return beat with no lane", request.number));
+    end
+
+    // lanes of one pass, lane order on each dword
+    base = 1 + int'(request.expect_index) * (LANES + 1);
+    check = expect_words[base][15:0];
+    banks_seen = '0;
+    macro = -1;
+    for (int k = 0; k < LANES; k++) begin
+      if (ret_lane_mask[k]) begin
+        got = lane_word(ret_data, k);
+        want = expect_words[base + 1 + k];
+        if (check[k] && got != want) begin
+          fail($sformatf("request %0d op %0d tag %h lane %0d dword %h: expected %h, got %h",
+                         request.number, request.op, request.tag, k, dword_of(request, k), want, got));
+        end
+        for (int j = 0; j < k; j++) begin
+          if (open_lanes[j] && !ret_lane_mask[j] && dword_of(request, j) == dword_of(request, k)) begin
+            fail($sformatf("request %0d: lane %0d returned before lane %0d of the same dword", request.number, k, j));
+          end
+        end
+        if (banks_seen[dword_of(request, k) % 16]) begin
+          fail($sformatf("request %0d: two lanes of bank %0d in one return beat", request.number, dword_of(request, k) % 16));
+        end
+        banks_seen[dword_of(request, k) % 16] = 1'b1;
+        if (macro >= 0 && macro != int'(dword_of(request, k)[4])) begin
+          fail($sformatf("request %0d: lanes of both macros in one return beat", request.number));
+        end
+        macro = int'(dword_of(request, k)[4]);
+      end
+    end
+    returned = returned | ret_lane_mask;
+
+    if (!ret_last) begin
+      if (returned == request.mask) begin
+        fail($sformatf("request %0d: every lane returned but ret_last is 0", request.number));
+      end
+      return;
+    end
+
+    if (returned != request.mask) begin
+      fail($sformatf("request %0d: ret_last with lanes %h still open", request.number, request.mask & ~returned));
+    end
+    latency = int'(cycle) - 1 - int'(head.accepted);
+    if ((request.flags & MEASURE) != '0) begin
+      measured++;
+      if (latency > int'(worst_latency)) begin
+        worst_latency = latency;
+      end
+      if (latency > LATENCY_LIMIT) begin
+        fail($sformatf("request %0d op %0d: returned after %0d cycles", request.number, request.op, latency));
+      end
+    end
+    checked_returns++;
+    returned = '0;
+    void'(return_queue.pop_front());
+  endtask
+
+  // POSITIVE EDGE: RESET, READY, RETURNS, ACCEPTANCE
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    if (cycle > CYCLE_LIMIT) begin
+      fail("watchdog: cycle limit reached");
+    end
+
+    if (!rst_n) begin
+      reset_edges = reset_edges + 1;
+      since_release = 0;
+    end else begin
+      if (reset_edges >= 2) begin
+        reset_seen = 1'b1;
+      end
+      reset_edges = 0;
+      since_release = since_release + 1;
+    end
+
+    // rst_n is asserted asynchronously, but ready is a flop that clears at the first reset edge, so it is judged from the second.
+    if (reset_edges >= 2 && req_ready) begin
+      fail("req_ready high during core reset");
+    end
+    if (rst_n && reset_seen) begin
+      if (since_release < READY_EDGE && req_ready) begin
+        fail($sformatf("req_ready high at rising edge %0d after core reset", since_release));
+      end
+      if (since_release == READY_EDGE && !mbist_mode && !req_ready) begin
+        fail($sformatf("req_ready low at rising edge %0d after core reset", since_release));
+      end
+      if (mbist_mode && req_ready) begin
+        fail("req_ready high in memory BIST mode");
+      end
+      check_return();
+    end
+
+    if (req_valid && req_ready) begin
+      last_accept_edge = cycle;
+      if (current.op == OP_CAS && !second_beat) begin
+        second_beat = 1'b1;
+        first_beat_edge = cycle;
+      end else begin
+        if (!second_beat) begin
+          first_beat_edge = cycle;
+        end
+        if ((current.flags & WORKLOAD) != '0) begin
+          workload_lanes = workload_lanes + longint'($countones(current.mask));
+        end
+        if (returns(current)) begin
+          return_queue.push_back('{current, first_beat_edge});
+        end
+        accepted_requests++;
+        offer_busy = 1'b0;
+        second_beat = 1'b0;
+      end
+    end
+
+    // progress watchdog
+    if (rst_n && !mbist_mode && (offer_busy || return_queue.size() != 0) && !(req_valid && req_ready) && !ret_valid) begin
+      stall_cycles = stall_cycles + 1;
+    end else begin
+      stall_cycles = 0;
+    end
+    if (stall_cycles > STALL_LIMIT) begin
+      fail($sformatf("watchdog: no acceptance or return for %0d cycles", STALL_LIMIT));
+    end
+  end
+
+  // NEGATIVE EDGE: DRIVE
+  task automatic drive_idle();
+    req_valid = 1'b0;
+    req_op = junk()[3:0];
+    req_return = junk()[0];
+    req_mask = junk()[15:0];
+    req_tag = junk()[7:0];
+    req_last = junk()[0];
+    for (int k = 0; k < LANES; k++) begin
+      req_addr[16 * k +: 16] = junk()[15:0];
+      req_data[32 * k +: 32] = junk();
+    end
+  endtask
+
+  // The second beat of compare-and-swap carries only data, so its other fields get junk.
+  task automatic drive_beat();
+    drive_idle();
+    req_valid = 1'b1;
+    if (current.op == OP_CAS && !second_beat) begin
+      req_data = current.compare;
+      req_last = 1'b0;
+    end else begin
+      req_data = current.operand;
+      req_last = 1'b1;
+    end
+    if (!second_beat) begin
+      req_op = current.op;
+      req_return = current.returning;
+      req_mask = current.mask;
+      req_tag = current.tag;
+      req_addr = current.address;
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (!offer_busy && !hold_idle && offer_queue.size() != 0) begin
+      current = offer_queue.pop_front();
+      offer_busy = 1'b1;
+      second_beat = 1'b0;
+      gap_left = int'(current.gap);
+    end
+
+    if (offer_busy && !hold_idle && gap_left == 0) begin
+      drive_beat();
+    end else begin
+      drive_idle();
+      if (offer_busy && !hold_idle) begin
+        gap_left = gap_left - 1;
+      end
+    end
+  end
+
+  // SEQUENCER STEPS
+  // Sequencer changes fall a quarter period after the rising edge, away from every core edge.
+  task automatic tick();
+    @(posedge clk);
+    #(period_ns / 4.0);
+  endtask
+
+  task automatic wait_offered();
+    while (offer_busy || offer_queue.size() != 0) begin
+      tick();
+    end
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) begin
+      tick();
+    end
+  endtask
+
+  task automatic wait_quiet();
+    wait_offered();
+    while (return_queue.size() != 0) begin
+      tick();
+    end
+  endtask
+
+  // Requests in flight are dropped, so their returns are no longer expected.
+  // The port is kept idle at the first reset edge, where ready may still show its old value.
+  task automatic core_reset_enter();
+    rst_n = 1'b0;
+    hold_idle = 1'b1;
+    dropped_returns = dropped_returns + return_queue.size();
+    return_queue.delete();
+    returned = '0;
+    tick();
+    hold_idle = 1'b0;
+  endtask
+
+  task automatic core_reset_pulse(input int edges);
+    core_reset_enter();
+    repeat (edges - 1) begin
+      tick();
+    end
+    rst_n = 1'b1;
+  endtask
+
+  // WORKLOAD
+  int workload_start = 0;
+
+  task automatic queue_workload(input int count, input logic [31:0] seed);
+    request_t request;
+    logic [31:0] state;
+    logic [3:0] banks [LANES];
+    logic [3:0] swap;
+    int j;
+    state = seed;
+    for (int number = 0; number < count; number++) begin
+      for (int k = 0; k < LANES; k++) begin
+        banks[k] = 4'(k);
+      end
+      for (int k = LANES - 1; k > 0; k--) begin
+        state = xorshift(state);
+        j = int'(state % 32'(k + 1));
+        swap = banks[k];
+        banks[k] = banks[j];
+        banks[j] = swap;
+      end
+
+      request = '0;
+      request.number = 16'hFFFF;
+      request.flags = WORKLOAD;
+      request.op = OP_FADD;
+      request.mask = 16'hFFFF;
+      request.tag = 8'(number);
+      for (int k = 0; k < LANES; k++) begin
+        state = xorshift(state);
+        request.address[16 * k +: 16] = {state[9:0], banks[k], state[11:10]};
+        state = xorshift(state);
+        request.operand[32 * k +: 32] = {state[31], 8'(118 + int'(state[26:23])), state[22:0]};
+      end
+      offer_queue.push_back(request);
+    end
+  endtask
+
+  task automatic measure_workload();
+    longint unsigned start_lanes;
+    real start_ns;
+    real rate;
+    while (accepted_requests == 0 || workload_lanes == 0) begin
+      tick();
+    end
+    workload_start = int'(last_accept_edge);
+    while (int'(cycle) < workload_start + WARMUP_CYCLES) begin
+      tick();
+    end
+    start_lanes = workload_lanes;
+    start_ns = $realtime;
+    while (int'(cycle) < workload_start + WARMUP_CYCLES + WINDOW_CYCLES) begin
+      tick();
+    end
+    if (!offer_busy && offer_queue.size() == 0) begin
+      fail("the workload ended before its window");
+    end
+    rate = real'(workload_lanes - start_lanes) / real'(WINDOW_CYCLES);
+    $display("FIGURE workload_window_start_ns %0.1f", start_ns);
+    $display("FIGURE workload_window_end_ns %0.1f", $realtime);
+    $display("FIGURE lane_atomics_per_cycle %0.3f", rate);
+    if (rate < THROUGHPUT_TARGET) begin
+      fail($sformatf("%0.3f lane-atomics a cycle, below %0.1f", rate, THROUGHPUT_TARGET));
+    end
+  endtask
+
+  // FILE PLAYBACK
+  int next_record = 0;
+  int next_expect = 0;
+  logic marked = 1'b0;
+
+  task automatic play(input int count);
+    request_t request;
+    int stop;
+    stop = next_record + count;
+    if (stop > request_count) begin
+      stop = request_count;
+    end
+    while (next_record < stop) begin
+      request = record(next_record, next_expect);
+      next_record++;
+      if (returns(request)) begin
+        next_expect++;
+      end
+
+      if ((request.flags & QUIET) != '0) begin
+        wait_quiet();
+        repeat (QUIET_CYCLES) begin
+          tick();
+        end
+      end
+      if ((request.flags & CORE_RESET) != '0) begin
+        wait_offered();
+        core_reset_enter();
+        offer_queue.push_back(request);
+        wait_cycles(5);
+        rst_n = 1'b1;
+        continue;
+      end
+      if ((request.flags & MARK) != '0) begin
+        wait_offered();
+        marked = 1'b1;
+      end
+      if ((request.flags & WORKLOAD) != '0) begin
+        wait_quiet();
+        queue_workload(int'(request.operand[31:0]), request.operand[63:32]);
+        measure_workload();
+        continue;
+      end
+      offer_queue.push_back(request);
+    end
+  endtask
+
+  task automatic play_all();
+    play(request_count);
+  endtask
+
+  task automatic finish_traffic();
+    wait_quiet();
+    repeat (50) begin
+      tick();
+    end
+    if (next_expect != expect_count) begin
+      fail($sformatf("%0d returning requests in the vectors, %0d expected returns", next_expect, expect_count));
+    end
+    if (checked_returns + dropped_returns != next_expect) begin
+      fail($sformatf("%0d returns checked and %0d dropped of %0d", checked_returns, dropped_returns, next_expect));
+    end
+  endtask
+
+  // APB
+  logic apb_core_reset_check = 1'b0;
+
+  task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output logic error);
+    int waited;
+    @(negedge pclk);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = data;
+    @(posedge pclk);
+    @(negedge pclk);
+    penable = 1'b1;
+    waited = 0;
+    forever begin
+      @(posedge pclk);
+      if (apb_core_reset_check && !rst_n && pready) begin
+        fail("pready high for a start write while the core is in reset");
+      end
+      if (pready) begin
+        break;
+      end
+      waited++;
+      if (waited > APB_WAIT_LIMIT) begin
+        fail($sformatf("APB transfer to %h never completed", address));
+      end
+    end
+    read_data = prdata;
+    error = pslverr;
+    @(negedge pclk);
+    psel = 1'b0;
+    penable = 1'b0;
+    paddr = junk()[11:0];
+    pwdata = junk();
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+    apb_transfer(1'b0, address, '0, data, error);
+    if (error) begin
+      fail($sformatf("pslverr on a read of %h", address));
+    end
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    logic error;
+    apb_transfer(1'b1, address, data, ignored, error);
+    if (error) begin
+      fail($sformatf("pslverr on a write of %h", address));
+    end
+  endtask
+
+  task automatic expect_status(input logic [2:0] want, input string when);
+    logic [31:0] data;
+    apb_read(STATUS, data);
+    if (data[2:0] != want) begin
+      fail($sformatf("STATUS %h %s, expected done %0d fail %0d busy %0d", data[2:0], when, want[0], want[1], want[2]));
+    end
+  endtask
+
+  task automatic expect_result(input logic done, input logic fail_bit, input string when);
+    logic [31:0] data;
+    apb_read(STATUS, data);
+    if (data[1:0] != {fail_bit, done}) begin
+      fail($sformatf("STATUS done %0d fail %0d %s, expected done %0d fail %0d", data[0], data[1], when, done, fail_bit));
+    end
+  endtask
+
+  task automatic check_registers();
+    logic [31:0] data;
+    logic error;
+    apb_read(CONFIG, data);
+    if (data[3:0] != 4'(TREE_INPUTS)) begin
+      fail($sformatf("CONFIG reads %0d tree inputs, the vectors assume %0d", data[3:0], TREE_INPUTS));
+    end
+    apb_read(CTRL, data);
+    if (data[0] != 1'b0) begin
+      fail("CTRL.start reads 1");
+    end
+    apb_transfer(1'b0, 12'h00C, '0, data, error);
+    if (!error) begin
+      fail("no pslverr on a read of unmapped 0x00C");
+    end
+    apb_transfer(1'b1, 12'hFFC, 32'h1, data, error);
+    if (!error) begin
+      fail("no pslverr on a write of unmapped 0xFFC");
+    end
+  endtask
+
+  // Polls until done, and returns the time from the call in clk cycles.
+  task automatic poll_done(output logic fail_bit, output real cycles);
+    logic [31:0] data;
+    logic busy_seen;
+    real start_ns;
+    start_ns = $realtime;
+    busy_seen = 1'b0;
+    forever begin
+      apb_read(STATUS, data);
+      if (data[0]) begin
+        break;
+      end
+      if (data[1]) begin
+        fail("STATUS shows fail without done");
+      end
+      busy_seen = busy_seen | data[2];
+      if ($realtime - start_ns > 8.0 * real'(BIST_CYCLES) * period_ns) begin
+        fail("memory BIST never reported done");
+      end
+    end
+    if (data[2]) begin
+      fail("STATUS shows done and busy together");
+    end
+    if (!busy_seen) begin
+      fail("STATUS never showed busy during memory BIST");
+    end
+    fail_bit = data[1];
+    cycles = ($realtime - start_ns) / period_ns;
+  endtask
+
+  // TESTS
+  // Scan mode is entered and left once under reset, so that the clock muxes and gate test inputs switch.
+  task automatic scan_pulse();
+    repeat (2) begin
+      @(negedge scan_clk);
+    end
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    repeat (3) begin
+      @(negedge scan_clk);
+      scan_in = junk()[15:0];
+    end
+    scan_en = 1'b0;
+    scan_in = '0;
+    @(negedge scan_clk);
+    scan_mode = 1'b0;
+  endtask
+
+  task automatic start_resets(input logic bist, input logic scan);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    mbist_mode = bist;
+    if (scan) begin
+      scan_pulse();
+    end
+    fork
+      begin
+        repeat (8) begin
+          tick();
+        end
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (4) begin
+          @(negedge pclk);
+        end
+        presetn = 1'b1;
+      end
+    join
+  endtask
+
+  // The first request is offered from the second reset edge, so it also tests acceptance right after reset.
+  task automatic run_traffic(input logic scan);
+    load_vectors();
+    fork
+      start_resets(1'b0, scan);
+      begin
+        tick();
+        tick();
+        play(1);
+      end
+    join
+    play_all();
+    finish_traffic();
+  endtask
+
+  task automatic run_latency();
+    run_traffic(1'b0);
+    if (measured == 0) begin
+      fail("no latency measured");
+    end
+    $display("FIGURE return_latency_cycles %0d", worst_latency);
+  endtask
+
+  task automatic run_apb_reset();
+    load_vectors();
+    fork
+      start_resets(1'b0, 1'b0);
+      begin
+        tick();
+        tick();
+        play(1);
+      end
+    join
+    fork
+      begin
+        play_all();
+        finish_traffic();
+      end
+      begin
+        check_registers();
+        expect_status(3'b000, "after reset");
+        wait (marked);
+
+        // transfer left open across the APB reset
+        @(negedge pclk);
+        presetn = 1'b0;
+        psel = 1'b1;
+        paddr = STATUS;
+        pwrite = 1'b0;
+        @(posedge pclk);
+        @(negedge pclk);
+        penable = 1'b1;
+        repeat (4) begin
+          @(posedge pclk);
+          if (pready) begin
+            fail("pready high during APB reset");
+          end
+        end
+        @(negedge pclk);
+        psel = 1'b0;
+        penable = 1'b0;
+        presetn = 1'b1;
+        @(posedge pclk);
+        if (offer_queue.size() == 0 && !offer_busy) begin
+          fail("core traffic ended before the APB reset was over");
+        end
+
+        // setup phase in the first pclk cycle after the reset
+        expect_status(3'b000, "right after APB reset");
+        check_registers();
+      end
+    join
+  endtask
+
+  task automatic run_mbist();
+    logic fail_bit;
+    real cycles;
+    request_t request;
+    load_vectors();
+
+    // The first request waits at the port through the whole mode.
+    start_resets(1'b1, 1'b0);
+    play(1);
+    check_registers();
+    expect_status(3'b000, "before memory BIST");
+
+    apb_write(CTRL, 32'h1);
+    poll_done(fail_bit, cycles);
+    if (fail_bit) begin
+      fail("memory BIST failed on fault-free macros");
+    end
+
+    apb_write(CTRL, 32'h1);
+    poll_done(fail_bit, cycles);
+    if (fail_bit) begin
+      fail("second memory BIST failed on fault-free macros");
+    end
+    if (cycles < real'(BIST_CYCLES / 2)) begin
+      fail($sformatf("second memory BIST reported done after %0.0f cycles, before it could finish", cycles));
+    end
+
+    // a core reset inside the mode keeps the result
+    wait_cycles(4);
+    core_reset_pulse(6);
+    wait_cycles(8);
+    expect_status(3'b001, "after a core reset");
+
+    // a run aborted by the core reset that leaves the mode
+    apb_write(CTRL, 32'h1);
+    wait_cycles(BIST_CYCLES / 3);
+    expect_status(3'b100, "while memory BIST runs");
+    rst_n = 1'b0;
+    hold_idle = 1'b1;
+    tick();
+    mbist_mode = 1'b0;
+    tick();
+    hold_idle = 1'b0;
+    wait_cycles(4);
+    rst_n = 1'b1;
+
+    play_all();
+    finish_traffic();
+    wait_cycles(BIST_CYCLES);
+    expect_result(1'b0, 1'b0, "after the aborted memory BIST");
+  endtask
+
+  task automatic run_mbist_fault();
+    logic fail_bit;
+    real cycles;
+    real start_ns;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    mbist_mode = 1'b1;
+    repeat (4) begin
+      @(negedge pclk);
+    end
+    presetn = 1'b1;
+    repeat (2) begin
+      @(negedge pclk);
+    end
+
+    // start written while the core is still in reset
+    fork
+      begin
+        apb_core_reset_check = 1'b1;
+        apb_write(CTRL, 32'h1);
+        apb_core_reset_check = 1'b0;
+      end
+      begin
+        repeat (20) begin
+          @(posedge pclk);
+        end
+        tick();
+        rst_n = 1'b1;
+      end
+    join
+    poll_done(fail_bit, cycles);
+    if (!fail_bit) begin
+      fail("memory BIST missed the injected fault");
+    end
+    expect_status(3'b011, "after the failing run");
+
+    // a start during a run is held until that run has finished
+    apb_write(CTRL, 32'h1);
+    start_ns = $realtime;
+    repeat (10) begin
+      @(negedge pclk);
+    end
+    apb_write(CTRL, 32'h1);
+    if ($realtime - start_ns < real'(BIST_CYCLES / 2) * period_ns) begin
+      fail("a start was accepted while memory BIST was running");
+    end
+    expect_result(1'b0, 1'b0, "after a start held behind a run");
+
+    // presetn clears the result, and a run started before it is not recorded
+    repeat (10) begin
+      @(negedge pclk);
+    end
+    presetn = 1'b0;
+    repeat (3) begin
+      @(negedge pclk);
+    end
+    presetn = 1'b1;
+    expect_result(1'b0, 1'b0, "right after APB reset");
+    wait_cycles(BIST_CYCLES + 200);
+    expect_status(3'b000, "after a run that APB reset cut off from STATUS");
+  endtask
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "none";
+      fail("no +test plusarg");
+    end
+    case (test)
+      "workload",
+      "same_word",
+      "halves",
+      "stride",
+      "rounding",
+      "mixed",
+      "random": run_traffic(1'b0);
+      "core_reset": run_traffic(1'b1);
+      "latency": run_latency();
+      "apb_reset": run_apb_reset();
+      "mbist": run_mbist();
+      "mbist_fault": run_mbist_fault();
+      default: fail("unknown test");
+    endcase
+    $display("test %s: %0d requests accepted, %0d returns checked, %0d dropped by reset",
+             test, accepted_requests, checked_returns, dropped_returns);
+    if (!failed) begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
