@@ -460,9 +460,10 @@ The top builds every pass to these rules, and the partition relies on them.
   association), taken from the dword of the bank's lowest pending lane in the
   current macro. If a partition's two groups hold more than ``N`` lanes
   together, only the group whose first lane is lower goes, and the other waits.
-* A returning request with no lanes issues one pass with no lane selected.
-* If the current request has no lane in macro ``issue_phase``, the cycle has no
-  pass.
+* A returning request with no lanes issues one pass with no lane selected, in
+  its first cycle at the serializer, in either phase.
+* If the current request has pending lanes but none in macro ``issue_phase``,
+  the cycle has no pass.
 
 Partition pipeline
 ~~~~~~~~~~~~~~~~~~
@@ -521,11 +522,12 @@ For a pass at access edge A on macro ``m``, row ``x``:
   which is loaded with that row at A and written at A+1.
 * Else the macro is read at A.
 
-At each access edge A of macro ``m``, ``W`` is loaded from ``Q`` with the row of
-the macro's pass at A-4, unless there was none or the pass at A-2 was to the
-same row. The macro writes it at A+1. So a row is written once when its run of
-passes ends, three cycles after the last pass's result lands, and no finished
-atomic is left only in a register for longer than that.
+At every access edge A of macro ``m``, with or without a pass, ``W`` is loaded
+from ``Q`` with the row of the macro's pass at A-4, unless there was none or the
+pass at A-2 was to the same row. The macro writes it at A+1. So a row is
+written once when its run of passes ends, three cycles after the last pass's
+result lands in ``Q``, and no finished atomic is left only in a register for
+longer than that.
 
 Resets
 ------
