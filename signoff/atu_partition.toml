@@ -21,3 +21,38 @@ sdc = ["flow/constraints/atu_partition_shift.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["flow/constraints/atu_partition_mbist.sdc"]
+
+# PORT BUDGETS
+# The partition's share of the spine cycle; the top's wires to and from the partition get the rest.
+[[timing.port]]
+name = ["issue_*", "rst_n", "scan_en", "mbist_mode", "mbist_start"]
+input_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["result_*", "mbist_done", "mbist_fail"]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
