@@ -1,0 +1,124 @@
+set build $::env(TOP_BUILD)
+read_db $build/floorplan.odb
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+proc microns {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+set core [$block getCoreArea]
+set core_x [microns [$core xMin]]
+set core_y [microns [$core yMin]]
+set die [$block getDieArea]
+set width [microns [$die xMax]]
+set height [microns [$die yMax]]
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+define_pdn_grid -name top
+
+# RAILS AND STRAPS BELOW M7
+# The rails reach M7 through M3 straps and a few M6 straps in the spine. Rails joined straight to M7 would
+# put a via stack on every fifth M4 and M6 track at each M7 strap, and those tracks carry the spine's buses.
+add_pdn_stripe -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -layer M3 -width 0.09 -spacing 0.162 -pitch 5.4 -offset 2.7
+
+# Spine between the partition rows
+set spine_bottom 0
+set spine_top $height
+foreach instance [$block getInsts] {
+  if {![[$instance getMaster] isBlock]} continue
+  set box [$instance getBBox]
+  if {[microns [$box yMax]] < $height / 2} {
+    set spine_bottom [expr {max($spine_bottom, [microns [$box yMax]])}]
+  } else {
+    set spine_top [expr {min($spine_top, [microns [$box yMin]])}]
+  }
+}
+set spine_strap_pitch 21.6
+set spine_straps [expr {int(floor(($spine_top - $spine_bottom) / $spine_strap_pitch))}]
+set spine_strap_offset [expr {$spine_bottom - $core_y + ($spine_top - $spine_bottom - ($spine_straps - 1) * $spine_strap_pitch) / 2}]
+add_pdn_stripe -layer M6 -width 0.288 -spacing 0.096 -pitch $spine_strap_pitch -offset $spine_strap_offset \
+  -number_of_straps $spine_straps -starts_with POWER
+
+# DIE STRAPS
+# M7 pairs cross everything at 10.8 um and drop onto the partitions' M6 straps. M8 and M9 pairs run under each
+# row and column of bumps, centred on them, so every bump lands on a strap of its own net.
+add_pdn_stripe -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 4.32 -starts_with POWER
+
+set bump_pitch 50.0
+set bump_first 25.0
+set bump_strap_width 1.6
+set bump_strap_spacing 3.2
+set bump_strap_centre [expr {($bump_strap_spacing + $bump_strap_width) / 2}]
+add_pdn_stripe -layer M8 -width $bump_strap_width -spacing $bump_strap_spacing -pitch $bump_pitch \
+  -offset [expr {$bump_first - $bump_strap_centre - $core_y}] -starts_with POWER
+add_pdn_stripe -layer M9 -width $bump_strap_width -spacing $bump_strap_spacing -pitch $bump_pitch \
+  -offset [expr {$bump_first - $bump_strap_centre - $core_x}] -starts_with POWER
+
+add_pdn_connect -layers {M1 M2}
+add_pdn_connect -layers {M2 M3}
+add_pdn_connect -layers {M3 M6}
+add_pdn_connect -layers {M7 M8}
+
+# pdngen's default via arrays between M6 and M7 and between M8 and M9 stand too close for the kit's spacing
+# rules, so their cuts are spread.
+add_pdn_connect -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITIONS
+# Each partition's supply pins are its M6 straps, which the M7 straps cross.
+define_pdn_grid -macro -cells atu_partition -name partition
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+# BUMPS
+# Bumps sit on a 50 um grid from (25, 25) um, VDD and VSS alternating in a checkerboard. Each becomes a pin on
+# its own net's M9 strap, as long as the 16 um pad above it and cut to the strap's ends.
+set bump_pad 16.0
+set m9 [$tech findLayer M9]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set port [odb::dbBTerm_create $net $net_name]
+  $port setIoType INOUT
+  $port setSigType [$net getSigType]
+  $net setSpecial
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m9} {
+        dict set m9_straps $net_name [$box xMin] [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+}
+for {set column 0} {$bump_first + $column * $bump_pitch < $width} {incr column} {
+  for {set row 0} {$bump_first + $row * $bump_pitch < $height} {incr row} {
+    set x [expr {$bump_first + $column * $bump_pitch}]
+    set y [expr {$bump_first + $row * $bump_pitch}]
+    set net_name [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+    set strap_x [expr {$net_name eq "VDD" ? $x - $bump_strap_centre : $x + $bump_strap_centre}]
+    set left [ord::microns_to_dbu [expr {$strap_x - $bump_strap_width / 2}]]
+    if {![dict exists $m9_straps $net_name $left]} {
+      error "no $net_name strap on M9 under the bump at ($x, $y) um"
+    }
+    lassign [dict get $m9_straps $net_name $left] strap_bottom strap_top
+    set bottom [expr {max([ord::microns_to_dbu [expr {$y - $bump_pad / 2}]], $strap_bottom)}]
+    set top [expr {min([ord::microns_to_dbu [expr {$y + $bump_pad / 2}]], $strap_top)}]
+    set pin [odb::dbBPin_create [$block findBTerm $net_name]]
+    odb::dbBox_create $pin $m9 $left $bottom [ord::microns_to_dbu [expr {$strap_x + $bump_strap_width / 2}]] $top
+    $pin setPlacementStatus FIRM
+  }
+}
+
+# CHECKS
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $build/pdn.odb

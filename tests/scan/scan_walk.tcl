@@ -1,0 +1,66 @@
+# CHAIN WALK
+# Walks chain c back from scan_out[c] through buffers, inverters and scan flops (QN or Q to SI). It returns a
+# dict with the flops from scan_in to scan_out, the number of inversions, the port reached and any fault.
+proc scan_chain_walk {block chain} {
+  set flops {}
+  set inversions 0
+  set visited {}
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  if {$port eq "NULL"} {
+    return [dict create flops {} inversions 0 start "" fault "no port scan_out\[$chain\]"]
+  }
+  set net [$port getNet]
+
+  while 1 {
+    if {$net eq "NULL"} {
+      return [dict create flops [lreverse $flops] inversions $inversions start "" fault "open net after [llength $flops] flops"]
+    }
+
+    # driver of the net
+    set driver ""
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [list pin $iterm]
+      }
+    }
+    if {$driver eq ""} {
+      return [dict create flops [lreverse $flops] inversions $inversions start "" \
+        fault "net [$net getName] has no driver after [llength $flops] flops"]
+    }
+
+    lassign $driver kind object
+    if {$kind eq "port"} {
+      set fault ""
+      if {$object ne "scan_in\[$chain\]"} {
+        set fault "reaches $object instead of scan_in\[$chain\]"
+      }
+      return [dict create flops [lreverse $flops] inversions $inversions start $object fault $fault]
+    }
+
+    set inst [$object getInst]
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    set output_pin [[$object getMTerm] getName]
+    if {[$master isSequential] && [$master findMTerm SI] ne "NULL"} {
+      if {[dict exists $visited [$inst getName]]} {
+        return [dict create flops [lreverse $flops] inversions $inversions start "" \
+          fault "loop at [$inst getName]"]
+      }
+      dict set visited [$inst getName] 1
+      lappend flops [$inst getName]
+      incr inversions [expr {$output_pin eq "QN"}]
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[regexp {^(BUF|HB|INV)} $master_name]} {
+      incr inversions [string match INV* $master_name]
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [dict create flops [lreverse $flops] inversions $inversions start "" \
+        fault "[$inst getName] ($master_name) drives the chain after [llength $flops] flops"]
+    }
+  }
+}
