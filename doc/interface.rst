@@ -317,7 +317,7 @@ These rules give the outcome wherever requests meet on one address or resource.
 Non-returning FP32 add association
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``N`` is the reduction tree's number of inputs (``TREE_INPUTS``, 4 in this
+``N`` is the reduction tree's number of inputs (``TREE_INPUTS``, 2 in this
 design). The lanes of one request on one dword are taken in lane order and cut
 into groups of ``N`` lanes, the last group holding the rest. Groups are applied
 in order, so the dword becomes ``((old + S0) + S1) + ...``. Each group sum
@@ -332,8 +332,9 @@ Request timing
 
 A request is accepted at edge E0, the edge at which its last beat is accepted.
 With no earlier pass waiting for a bank that the request uses, a one-beat
-returning request returns its last beat at E12, and a compare-and-swap at E12
-after its second beat, 13 cycles after its first beat. The limit is 14 cycles.
+returning request returns its last beat at E10 (the edge that loads the
+``ret_`` register), and a compare-and-swap at E10 after its second beat, 11
+cycles after its first beat. The limit is 14 cycles.
 A request that waits behind earlier requests for the same banks returns later
 by the number of cycles that it waits.
 

@@ -119,10 +119,11 @@ Latency
 
 A spread request has lanes in both macros of its banks. It issues at E2 for one
 macro and at E3 for the other, and its last beat loads the ``ret_`` register at
-E3 + 5 + T. For ``N`` = 4 that is E12, 12 cycles. A compare-and-swap issues
-after its second beat like any other request and returns 13 cycles after its
-first beat. The limit is 14 cycles, so ``N`` = 5 (``T`` = 6) would miss it by
-one cycle for compare-and-swap.
+E3 + 5 + T. With ``N`` = 2 (``T`` = 2) that is E10, 10 cycles, and with ``N`` =
+3 or 4 it would be E12. A compare-and-swap issues after its second beat like
+any other request and returns one cycle later counted from its first beat: 11
+cycles here. The limit is 14 cycles, so ``N`` = 5 (``T`` = 6, 15 cycles for
+compare-and-swap) is excluded.
 
 Throughput
 ~~~~~~~~~~
@@ -135,9 +136,9 @@ lane-atomics a cycle. This holds for every op, because compare-and-swap sends
 its compare values on wires of its own and its first beat uses no issue cycle.
 
 Lanes on one dword go one group of ``N`` a pass when they do not return, and one
-lane a pass when they do. Passes to one macro are two cycles apart, so 16
-non-returning lanes on one word take 4 passes (8 cycles) and 16 returning ones
-take 16 passes (32 cycles).
+lane a pass when they do. Passes to one macro are two cycles apart, so with ``N`` = 2
+16 non-returning lanes on one word take 8 passes (16 cycles) and 16 returning
+ones take 16 passes (32 cycles).
 
 Bank pipeline
 ~~~~~~~~~~~~~
@@ -163,8 +164,10 @@ Sizing parameter
 ~~~~~~~~~~~~~~~~
 
 ``TREE_INPUTS`` (``N``) sets the tree's inputs and the size of FP32 add groups.
-It is set in the package ``atu_pkg``. Values 2 to 4 meet the latency limit. The
-choice and the cell counts of each trial synthesis are recorded in the runs.
+It is set in the package ``atu_pkg``. Values 2 to 4 meet the latency limit.
+Trial synthesis gave 25,859 cells a partition for ``N`` = 2, 31,773 for 3 and
+36,765 for 4, against the estimate of 27,000, so ``N`` is 2. The tree then has
+one FP32 adder and one integer node, shared by the partition's two banks.
 
 Floorplan
 ---------

@@ -21,7 +21,6 @@ LANES = 16
 DWORDS = 16384
 MASK32 = 0xFFFFFFFF
 CANONICAL_NAN = 0x7FC00000
-TREE_INPUTS = 4
 
 
 # ADDRESS MAP
@@ -201,11 +200,12 @@ class Request:
 class AtuModel:
     """Request-level model: one request at a time, in acceptance order.
 
-    A dword's value is None while it is unknown (never written since power-up
-    or left undefined by a core reset).
+    tree_inputs is N, the reduction tree's inputs, which sets the groups of
+    non-returning FP32 adds. A dword's value is None while it is unknown (never
+    written since power-up or left undefined by a core reset).
     """
 
-    def __init__(self, tree_inputs=TREE_INPUTS):
+    def __init__(self, tree_inputs):
         if tree_inputs < 1:
             raise ValueError("tree_inputs must be at least 1")
         self.tree_inputs = tree_inputs

@@ -77,8 +77,8 @@ module atu
     .rst_n_out (apb_reset_n)
   );
 
-  // Each partition gets its own reset flop, so the reset reaches the far
-  // partitions through a register of their own instead of one long net.
+  // One reset flop per partition, placed next to it, gives the synchronous reset
+  // a full cycle to reach the far partitions.
   logic [PARTITIONS-1:0] partition_reset_n;
 
   always_ff @(posedge core_clock) begin
@@ -92,38 +92,42 @@ module atu
   logic                               head_return;
   logic [LANES-1:0]                   head_mask;
   logic [LANES-1:0][INDEX_BITS+3:0]   head_dword;
+  logic [LANES-1:0][LANES-1:0]        head_same_dword;
   logic [LANES-1:0][31:0]             head_data;
   logic [TAG_BITS-1:0]                head_tag;
   logic                               head_last;
 
   atu_request_buffer u_request_buffer (
-    .clk         (core_clock),
-    .rst_n       (core_reset_n),
-    .mbist_mode  (mbist_mode),
-    .req_valid   (req_valid),
-    .req_ready   (req_ready),
-    .req_op      (req_op),
-    .req_return  (req_return),
-    .req_mask    (req_mask),
-    .req_addr    (req_addr),
-    .req_data    (req_data),
-    .req_tag     (req_tag),
-    .req_last    (req_last),
-    .head_valid  (head_valid),
-    .head_pop    (head_pop),
-    .head_op     (head_op),
-    .head_return (head_return),
-    .head_mask   (head_mask),
-    .head_dword  (head_dword),
-    .head_data   (head_data),
-    .head_tag    (head_tag),
-    .head_last   (head_last)
+    .clk             (core_clock),
+    .rst_n           (core_reset_n),
+    .mbist_mode      (mbist_mode),
+    .scan_en         (scan_en),
+    .req_valid       (req_valid),
+    .req_ready       (req_ready),
+    .req_op          (req_op),
+    .req_return      (req_return),
+    .req_mask        (req_mask),
+    .req_addr        (req_addr),
+    .req_data        (req_data),
+    .req_tag         (req_tag),
+    .req_last        (req_last),
+    .head_valid      (head_valid),
+    .head_pop        (head_pop),
+    .head_op         (head_op),
+    .head_return     (head_return),
+    .head_mask       (head_mask),
+    .head_dword      (head_dword),
+    .head_same_dword (head_same_dword),
+    .head_data       (head_data),
+    .head_tag        (head_tag),
+    .head_last       (head_last)
   );
 
   // GROUPING
   logic                                 pass_last;
   logic                                 load;
   logic [LANES-1:0]                     load_mask;
+  logic [LANES-1:0]                     load_macro;
   logic                                 group_valid;
   logic [3:0]                           group_op;
   logic                                 group_return;
@@ -139,18 +143,21 @@ module atu
   atu_group u_group (
     .clk             (core_clock),
     .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
     .head_valid      (head_valid),
     .head_pop        (head_pop),
     .head_op         (head_op),
     .head_return     (head_return),
     .head_mask       (head_mask),
     .head_dword      (head_dword),
+    .head_same_dword (head_same_dword),
     .head_data       (head_data),
     .head_tag        (head_tag),
     .head_last       (head_last),
     .pass_last       (pass_last),
     .load            (load),
     .load_mask       (load_mask),
+    .load_macro      (load_macro),
     .group_valid     (group_valid),
     .group_op        (group_op),
     .group_return    (group_return),
@@ -182,6 +189,7 @@ module atu
     .group_valid     (group_valid),
     .load            (load),
     .load_mask       (load_mask),
+    .load_macro      (load_macro),
     .group_op        (group_op),
     .group_return    (group_return),
     .group_tag       (group_tag),
@@ -216,13 +224,11 @@ module atu
   logic [PARTITIONS-1:0][3:0]           partition_scan_in;
   logic [PARTITIONS-1:0][3:0]           partition_scan_out;
 
-  always_comb begin
-    for (int p = 0; p < PARTITIONS; p++) begin
-      for (int c = 0; c < 2; c++) begin
-        partition_scan_in[p][2*c] = scan_in[2*p+c];
-        partition_scan_in[p][2*c+1] = partition_scan_out[p][2*c];
-        scan_out[2*p+c] = partition_scan_out[p][2*c+1];
-      end
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_scan
+    for (genvar c = 0; c < 2; c++) begin : g_chain
+      assign partition_scan_in[p][2*c] = scan_in[2*p+c];
+      assign partition_scan_in[p][2*c+1] = partition_scan_out[p][2*c];
+      assign scan_out[2*p+c] = partition_scan_out[p][2*c+1];
     end
   end
 

@@ -6,6 +6,7 @@ module atu_group
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  scan_en,
 
   // HEAD BEAT
   input  logic                                  head_valid,
@@ -14,6 +15,7 @@ module atu_group
   input  logic                                  head_return,
   input  logic [LANES-1:0]                      head_mask,
   input  logic [LANES-1:0][INDEX_BITS+3:0]      head_dword,
+  input  logic [LANES-1:0][LANES-1:0]           head_same_dword,
   input  logic [LANES-1:0][31:0]                head_data,
   input  logic [TAG_BITS-1:0]                   head_tag,
   input  logic                                  head_last,
@@ -22,6 +24,7 @@ module atu_group
   input  logic                                  pass_last,          // current request issues its last pass
   output logic                                  load,
   output logic [LANES-1:0]                      load_mask,
+  output logic [LANES-1:0]                      load_macro,
 
   // GROUP REGISTER
   output logic                                  group_valid,
@@ -30,9 +33,9 @@ module atu_group
   output logic [TAG_BITS-1:0]                   group_tag,
   output logic [LANES-1:0][INDEX_BITS-1:0]      group_index,
   output logic [LANES-1:0][3:0]                 group_bank,
-  output logic [LANES-1:0][LANES-1:0]           group_same_bank,
-  output logic [LANES-1:0][LANES-1:0]           group_member,       // lanes of one group
-  output logic [LANES-1:0][LANES-1:0]           group_clash,        // groups too large to share a partition
+  output logic [LANES-1:0][LANES-1:0]           group_same_bank,    // earlier lanes in the same bank
+  output logic [LANES-1:0][LANES-1:0]           group_member,       // the lane and earlier lanes of its group
+  output logic [LANES-1:0][LANES-1:0]           group_clash,        // earlier partners too large to share the tree
   output logic [LANES-1:0][31:0]                group_operand,
   output logic [LANES-1:0][31:0]                group_compare
 );
@@ -49,22 +52,27 @@ module atu_group
   logic [LANES-1:0][INDEX_BITS+3:0]       staged_dword;
   logic [TAG_BITS-1:0]                    staged_tag;
   logic [LANES-1:0][31:0]                 staged_compare;
-
-  logic first_beat;
-  logic request_beat;
+  logic                                   staging_clock;
+  logic                                   first_beat;
+  logic                                   request_beat;
 
   assign first_beat = head_valid & !head_last & !staged_valid;
   assign request_beat = head_valid & (head_last | staged_valid);
 
-  always_ff @(posedge clk) begin
-    if (first_beat) begin
-      staged_op <= head_op;
-      staged_return <= head_return;
-      staged_mask <= head_mask;
-      staged_dword <= head_dword;
-      staged_tag <= head_tag;
-      staged_compare <= head_data;
-    end
+  atu_clock_gate u_staging_clock_gate (
+    .clk         (clk),
+    .enable      (first_beat),
+    .test_enable (scan_en),
+    .gated_clk   (staging_clock)
+  );
+
+  always_ff @(posedge staging_clock) begin
+    staged_op <= head_op;
+    staged_return <= head_return;
+    staged_mask <= head_mask;
+    staged_dword <= head_dword;
+    staged_tag <= head_tag;
+    staged_compare <= head_data;
   end
 
   // SOURCE REQUEST
@@ -73,6 +81,8 @@ module atu_group
   logic [LANES-1:0]                       source_mask;
   logic [LANES-1:0][INDEX_BITS+3:0]       source_dword;
   logic [TAG_BITS-1:0]                    source_tag;
+  logic [LANES-1:0][INDEX_BITS-1:0]       source_index;
+  logic [LANES-1:0][3:0]                  source_bank;
 
   assign source_op = staged_valid ? staged_op : head_op;
   assign source_mask = staged_valid ? staged_mask : head_mask;
@@ -81,6 +91,12 @@ module atu_group
   assign source_return = (staged_valid ? staged_return : head_return)
                          | (source_op == OP_XCHG)
                          | (source_op == OP_CAS);
+
+  for (genvar k = 0; k < LANES; k++) begin : g_source
+    assign source_index[k] = source_dword[k][INDEX_BITS+3:4];
+    assign source_bank[k] = source_dword[k][3:0];
+    assign load_macro[k] = source_dword[k][4];
+  end
 
   // LOAD AND DROP
   // A non-returning request without lanes has no effect, so it leaves without a pass.
@@ -91,94 +107,99 @@ module atu_group
   assign load_mask = source_mask;
   assign head_pop = first_beat | drop | load;
 
-  // SAME DWORD
-  logic [LANES-1:0][LANES-1:0] same_dword;
-
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      same_dword[k][k] = source_mask[k];
-      for (int j = 0; j < k; j++) begin
-        same_dword[k][j] = source_mask[k] & source_mask[j] & (source_dword[k] == source_dword[j]);
-        same_dword[j][k] = same_dword[k][j];
-      end
-    end
-  end
-
   // RANK AND GROUP
+  // Grouping reads the head beat alone. A two-beat request is a compare-and-swap,
+  // which returns and never uses it.
   logic [LANES-1:0][COUNT_BITS-1:0]  rank;
   logic [LANES-1:0][COUNT_BITS-1:0]  total;
   logic [LANES-1:0][COUNT_BITS-1:0]  group_number;
   logic [LANES-1:0][COUNT_BITS-1:0]  remaining;
   logic [LANES-1:0][GROUP_LANES-1:0] size;                          // one-hot, bit 0 for one lane
-  logic [LANES-1:0][GROUP_LANES-1:0] overflow;                      // partner sizes that do not fit
 
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      rank[k] = '0;
-      total[k] = '0;
-      for (int j = 0; j < LANES; j++) begin
-        if (j < k) begin
-          rank[k] = rank[k] + COUNT_BITS'(same_dword[k][j]);
-        end
-        total[k] = total[k] + COUNT_BITS'(same_dword[k][j]);
-      end
-      group_number[k] = rank[k] / COUNT_BITS'(GROUP_LANES);
-      remaining[k] = total[k] - group_number[k] * COUNT_BITS'(GROUP_LANES);
+  for (genvar k = 0; k < LANES; k++) begin : g_lane
+    localparam logic [LANES-1:0] LOWER = (LANES'(1) << k) - LANES'(1);
 
-      for (int s = 0; s < GROUP_LANES - 1; s++) begin
-        size[k][s] = (remaining[k] == COUNT_BITS'(s + 1));
-      end
-      size[k][GROUP_LANES-1] = (remaining[k] >= COUNT_BITS'(GROUP_LANES));
+    assign rank[k] = count_ones(head_same_dword[k] & LOWER);
+    assign total[k] = count_ones(head_same_dword[k]);
+    assign group_number[k] = rank[k] / COUNT_BITS'(GROUP_LANES);
+    assign remaining[k] = total[k] - group_number[k] * COUNT_BITS'(GROUP_LANES);
 
-      for (int b = 0; b < GROUP_LANES; b++) begin
-        overflow[k][b] = |(size[k] >> (GROUP_LANES - 1 - b));
-      end
+    for (genvar s = 0; s < GROUP_LANES - 1; s++) begin : g_size
+      assign size[k][s] = (remaining[k] == COUNT_BITS'(s + 1));
     end
+    assign size[k][GROUP_LANES-1] = (remaining[k] >= COUNT_BITS'(GROUP_LANES));
   end
 
   // LANE PAIRS
-  // A returning request goes one lane a bank, so no lane has group members or clashes.
+  // Returning and two-beat requests go one lane a bank, so their lanes get no group
+  // members and no clashes.
+  logic                        single;
   logic [LANES-1:0][LANES-1:0] same_bank;
   logic [LANES-1:0][LANES-1:0] member;
   logic [LANES-1:0][LANES-1:0] clash;
 
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      for (int j = 0; j < LANES; j++) begin
+  assign single = source_return | staged_valid;
+
+  // Every relation looks at earlier lanes only. The serializer picks the lowest lane
+  // of a bank, and a group goes with its lowest lane, so later lanes never decide.
+  for (genvar k = 0; k < LANES; k++) begin : g_row
+    for (genvar j = 0; j < LANES; j++) begin : g_column
+      if (j < k) begin : g_earlier
         logic partner;
         logic oversize;
 
-        partner = (source_dword[k][3:1] == source_dword[j][3:1]) & (source_dword[k][0] != source_dword[j][0]);
-        oversize = |(overflow[k] & size[j]);
+        assign partner = (head_dword[k][3:1] == head_dword[j][3:1]) & (head_dword[k][0] != head_dword[j][0]);
+        assign oversize = too_large(size[k], size[j]);
 
-        same_bank[k][j] = (source_dword[k][3:0] == source_dword[j][3:0]);
-        member[k][j] = !source_return & same_dword[k][j] & (group_number[k] == group_number[j]);
-        clash[k][j] = !source_return & partner & oversize;
+        assign same_bank[k][j] = (source_bank[k] == source_bank[j]);
+        assign member[k][j] = !single & head_same_dword[k][j] & (group_number[k] == group_number[j]);
+        assign clash[k][j] = !single & partner & oversize;
+      end else begin : g_later
+        assign same_bank[k][j] = 1'b0;
+        assign member[k][j] = (j == k);
+        assign clash[k][j] = 1'b0;
       end
-      member[k][k] = 1'b1;
     end
   end
 
   // GROUP REGISTER
-  always_ff @(posedge clk) begin
-    if (load) begin
-      group_op <= source_op;
-      group_return <= source_return;
-      group_tag <= source_tag;
-      for (int k = 0; k < LANES; k++) begin
-        group_index[k] <= source_dword[k][INDEX_BITS+3:4];
-        group_bank[k] <= source_dword[k][3:0];
-      end
-      group_same_bank <= same_bank;
-      group_member <= member;
-      group_clash <= clash;
-      group_operand <= head_data;
-    end
+  // The load enable comes at the end of the serializer's pending-lane loop, so it
+  // drives clock gates instead of the enables of about 1,800 flops.
+  logic group_clock;
+  logic compare_load;
+  logic compare_clock;
 
-    // Compare values change only with a compare-and-swap to keep the issue bus quiet.
-    if (load && staged_valid) begin
-      group_compare <= staged_compare;
-    end
+  atu_clock_gate u_group_clock_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (group_clock)
+  );
+
+  always_ff @(posedge group_clock) begin
+    group_op <= source_op;
+    group_return <= source_return;
+    group_tag <= source_tag;
+    group_index <= source_index;
+    group_bank <= source_bank;
+    group_same_bank <= same_bank;
+    group_member <= member;
+    group_clash <= clash;
+    group_operand <= head_data;
+  end
+
+  // Compare values change only with a compare-and-swap to keep the issue bus quiet.
+  assign compare_load = load & staged_valid;
+
+  atu_clock_gate u_compare_clock_gate (
+    .clk         (clk),
+    .enable      (compare_load),
+    .test_enable (scan_en),
+    .gated_clk   (compare_clock)
+  );
+
+  always_ff @(posedge compare_clock) begin
+    group_compare <= staged_compare;
   end
 
   // VALID FLAGS
@@ -191,5 +212,36 @@ module atu_group
       group_valid <= load | (group_valid & !pass_last);
     end
   end
+
+  // GROUP FIT
+  function automatic logic too_large(input logic [GROUP_LANES-1:0] first_size,
+                                     input logic [GROUP_LANES-1:0] second_size);
+    too_large = 1'b0;
+    for (int a = 0; a < GROUP_LANES; a++) begin
+      for (int b = 0; b < GROUP_LANES; b++) begin
+        if (a + b + 2 > GROUP_LANES) begin
+          too_large = too_large | (first_size[a] & second_size[b]);
+        end
+      end
+    end
+  endfunction
+
+  // ONES COUNT
+  // A balanced adder tree, since a running sum would put sixteen adders in series.
+  function automatic logic [COUNT_BITS-1:0] count_ones(input logic [LANES-1:0] lanes);
+    logic [15:0] pairs;                                               // eight 2-bit sums
+    logic [11:0] quads;                                               // four 3-bit sums
+    logic [7:0]  octets;                                              // two 4-bit sums
+    for (int i = 0; i < 8; i++) begin
+      pairs[2*i +: 2] = {1'b0, lanes[2*i]} + {1'b0, lanes[2*i+1]};
+    end
+    for (int i = 0; i < 4; i++) begin
+      quads[3*i +: 3] = {1'b0, pairs[4*i +: 2]} + {1'b0, pairs[4*i+2 +: 2]};
+    end
+    for (int i = 0; i < 2; i++) begin
+      octets[4*i +: 4] = {1'b0, quads[6*i +: 3]} + {1'b0, quads[6*i+3 +: 3]};
+    end
+    return {1'b0, octets[3:0]} + {1'b0, octets[7:4]};
+  endfunction
 
 endmodule

@@ -12,7 +12,7 @@ package atu_pkg;
 
   // REDUCTION TREE
   // TREE_INPUTS is the sizing parameter; 2 to 4 keep compare-and-swap within its latency.
-  localparam int TREE_INPUTS = 4;
+  localparam int TREE_INPUTS = 2;
   localparam int TREE_LEVELS = (TREE_INPUTS <= 2) ? 1 : 2;
   localparam int TREE_STAGES = 2 * TREE_LEVELS;
 

@@ -5,6 +5,7 @@ module atu_request_buffer
   input  logic                                  clk,
   input  logic                                  rst_n,
   input  logic                                  mbist_mode,
+  input  logic                                  scan_en,
 
   // REQUEST LINK
   input  logic                                  req_valid,
@@ -24,87 +25,107 @@ module atu_request_buffer
   output logic                                  head_return,
   output logic [LANES-1:0]                      head_mask,
   output logic [LANES-1:0][INDEX_BITS+3:0]      head_dword,
+  output logic [LANES-1:0][LANES-1:0]           head_same_dword,    // active lanes on one dword
   output logic [LANES-1:0][31:0]                head_data,
   output logic [TAG_BITS-1:0]                   head_tag,
   output logic                                  head_last
 );
 
-  // ENTRIES
-  // Only the dword index of each address is kept, because addr[1:0] is ignored.
-  logic [3:0]                             entry_op [2];
-  logic                                   entry_return [2];
-  logic [LANES-1:0]                       entry_mask [2];
-  logic [LANES-1:0][INDEX_BITS+3:0]       entry_dword [2];
-  logic [LANES-1:0][31:0]                 entry_data [2];
-  logic [TAG_BITS-1:0]                    entry_tag [2];
-  logic                                   entry_last [2];
-
-  logic       ready;
-  logic       write_pointer;
-  logic       read_pointer;
-  logic [1:0] count;
-  logic [1:0] count_next;
-  logic       push;
+  // CONTROL
+  logic ready;
+  logic tail_valid;
+  logic push;
+  logic head_load;
+  logic tail_load;
+  logic tail_valid_next;
 
   assign push = req_valid & req_ready;
+  assign head_load = (!head_valid | head_pop) & (tail_valid | push);
+  assign tail_load = push & head_valid & !head_pop;
+  assign tail_valid_next = !head_pop & (tail_valid | tail_load);
 
-  // READY
   // The synchronized reset asserts asynchronously, so gating with it drops req_ready
   // as soon as the reset starts rather than at the next edge.
   assign req_ready = ready & rst_n;
 
-  // WRITE
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_op[write_pointer] <= req_op;
-      entry_return[write_pointer] <= req_return;
-      entry_mask[write_pointer] <= req_mask;
-      for (int k = 0; k < LANES; k++) begin
-        entry_dword[write_pointer][k] <= req_addr[16*k+2 +: INDEX_BITS+4];
-      end
-      entry_data[write_pointer] <= req_data;
-      entry_tag[write_pointer] <= req_tag;
-      entry_last[write_pointer] <= req_last;
-    end
-  end
-
-  // HEAD
-  assign head_valid = (count != 2'd0);
-  assign head_op = entry_op[read_pointer];
-  assign head_return = entry_return[read_pointer];
-  assign head_mask = entry_mask[read_pointer];
-  assign head_dword = entry_dword[read_pointer];
-  assign head_data = entry_data[read_pointer];
-  assign head_tag = entry_tag[read_pointer];
-  assign head_last = entry_last[read_pointer];
-
-  // POINTERS
-  always_comb begin
-    count_next = count;
-    if (push && !head_pop) begin
-      count_next = count + 2'd1;
-    end
-    if (head_pop && !push) begin
-      count_next = count - 2'd1;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
-      count <= 2'd0;
+      head_valid <= 1'b0;
+      tail_valid <= 1'b0;
       ready <= 1'b0;
     end else begin
-      if (push) begin
-        write_pointer <= !write_pointer;
-      end
-      if (head_pop) begin
-        read_pointer <= !read_pointer;
-      end
-      count <= count_next;
-      ready <= !mbist_mode && (count_next != 2'd2);
+      head_valid <= tail_valid | push | (head_valid & !head_pop);
+      tail_valid <= tail_valid_next;
+      ready <= !mbist_mode & !tail_valid_next;
     end
+  end
+
+  // INCOMING BEAT
+  // Only the dword index of each address is kept, because addr[1:0] is ignored.
+  // The lane pairs on one dword are compared here, a cycle ahead of the grouping.
+  logic [LANES-1:0][INDEX_BITS+3:0] in_dword;
+  logic [LANES-1:0][LANES-1:0]      in_same_dword;
+
+  for (genvar k = 0; k < LANES; k++) begin : g_lane
+    assign in_dword[k] = req_addr[16*k+2 +: INDEX_BITS+4];
+    assign in_same_dword[k][k] = req_mask[k];
+
+    for (genvar j = 0; j < k; j++) begin : g_pair
+      assign in_same_dword[k][j] = req_mask[k] & req_mask[j] & (in_dword[k] == in_dword[j]);
+      assign in_same_dword[j][k] = in_same_dword[k][j];
+    end
+  end
+
+  // TAIL ENTRY
+  // Both entries are clocked through gates in place of an enable on every flop.
+  logic                              tail_clock;
+  logic [3:0]                        tail_op;
+  logic                              tail_return;
+  logic [LANES-1:0]                  tail_mask;
+  logic [LANES-1:0][INDEX_BITS+3:0]  tail_dword;
+  logic [LANES-1:0][LANES-1:0]       tail_same_dword;
+  logic [LANES-1:0][31:0]            tail_data;
+  logic [TAG_BITS-1:0]               tail_tag;
+  logic                              tail_last;
+
+  atu_clock_gate u_tail_clock_gate (
+    .clk         (clk),
+    .enable      (tail_load),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clock)
+  );
+
+  always_ff @(posedge tail_clock) begin
+    tail_op <= req_op;
+    tail_return <= req_return;
+    tail_mask <= req_mask;
+    tail_dword <= in_dword;
+    tail_same_dword <= in_same_dword;
+    tail_data <= req_data;
+    tail_tag <= req_tag;
+    tail_last <= req_last;
+  end
+
+  // HEAD ENTRY
+  // The head is always the oldest beat, so the grouping reads it straight from flops.
+  logic head_clock;
+
+  atu_clock_gate u_head_clock_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head_op <= tail_valid ? tail_op : req_op;
+    head_return <= tail_valid ? tail_return : req_return;
+    head_mask <= tail_valid ? tail_mask : req_mask;
+    head_dword <= tail_valid ? tail_dword : in_dword;
+    head_same_dword <= tail_valid ? tail_same_dword : in_same_dword;
+    head_data <= tail_valid ? tail_data : req_data;
+    head_tag <= tail_valid ? tail_tag : req_tag;
+    head_last <= tail_valid ? tail_last : req_last;
   end
 
 endmodule

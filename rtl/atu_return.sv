@@ -36,20 +36,13 @@ module atu_return
     if (!rst_n) begin
       line_valid <= '0;
     end else begin
-      line_valid[0] <= issue_valid & issue_return;
-      for (int s = 1; s < STAGES; s++) begin
-        line_valid[s] <= line_valid[s-1];
-      end
+      line_valid <= {line_valid[STAGES-2:0], issue_valid & issue_return};
     end
   end
 
   always_ff @(posedge clk) begin
-    line_tag[0] <= issue_tag;
-    line_last[0] <= issue_last;
-    for (int s = 1; s < STAGES; s++) begin
-      line_tag[s] <= line_tag[s-1];
-      line_last[s] <= line_last[s-1];
-    end
+    line_tag <= {line_tag[STAGES-2:0], issue_tag};
+    line_last <= {line_last[STAGES-2:0], issue_last};
   end
 
   // RESULT MERGE
@@ -67,21 +60,29 @@ module atu_return
   end
 
   // RETURN REGISTER
+  // The partitions follow the core reset two cycles late, so a pass issued before a
+  // reset can still deliver its result after it. The control fields are qualified
+  // with the delay line to keep such a result off the link.
+  logic return_valid;
+
+  assign return_valid = line_valid[STAGES-1];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ret_valid <= 1'b0;
       ret_lane_mask <= '0;
+      ret_tag <= '0;
       ret_last <= 1'b0;
     end else begin
-      ret_valid <= line_valid[STAGES-1];
-      ret_lane_mask <= merged_lane_mask;
-      ret_last <= line_valid[STAGES-1] & line_last[STAGES-1];
+      ret_valid <= return_valid;
+      ret_lane_mask <= return_valid ? merged_lane_mask : '0;
+      ret_tag <= return_valid ? line_tag[STAGES-1] : '0;
+      ret_last <= return_valid & line_last[STAGES-1];
     end
   end
 
   always_ff @(posedge clk) begin
-    ret_tag <= line_tag[STAGES-1];
-    ret_data <= merged_data;
+    ret_data <= return_valid ? merged_data : '0;
   end
 
 endmodule

@@ -9,6 +9,7 @@ module atu_serializer
   input  logic                                      group_valid,
   input  logic                                      load,
   input  logic [LANES-1:0]                          load_mask,
+  input  logic [LANES-1:0]                          load_macro,
   input  logic [3:0]                                group_op,
   input  logic                                      group_return,
   input  logic [TAG_BITS-1:0]                       group_tag,
@@ -34,81 +35,58 @@ module atu_serializer
   output logic                                      issue_last
 );
 
-  // The phase of the cycle is the inverse of the one just issued, so issue_phase
-  // also serves as the phase flop and toggles from the first cycle after reset.
-  logic             phase;
-  logic [LANES-1:0] pending;
-
-  assign phase = !issue_phase;
+  // PENDING LANES BY MACRO
+  // Pending lanes are kept apart by macro, those of this cycle's macro in one register
+  // and the others in a second, so the candidates come straight from a flop.
+  logic [LANES-1:0] pending_now;
+  logic [LANES-1:0] pending_next;
 
   // FIRST LANE OF EACH BANK
   // Every step works on lanes, not banks, with the bank relations precomputed in
   // the group register, to keep the pending-lane loop short.
-  logic [LANES-1:0] candidate;
-  logic [LANES-1:0] first;
-
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      candidate[k] = pending[k] & (group_index[k][0] == phase);
-    end
-
-    for (int k = 0; k < LANES; k++) begin
-      first[k] = candidate[k];
-      for (int j = 0; j < k; j++) begin
-        first[k] = first[k] & !(candidate[j] & group_same_bank[k][j]);
-      end
-    end
-  end
-
-  // PARTITION FIT
-  // A group waits when the other bank of its partition sends a lower first lane
-  // and the two groups do not fit on the tree together.
-  logic [LANES-1:0] go;
-
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      go[k] = first[k];
-      for (int j = 0; j < k; j++) begin
-        go[k] = go[k] & !(first[j] & group_clash[k][j]);
-      end
-    end
-  end
-
-  // GROUPS
-  logic [LANES-1:0] selected;
+  logic [LANES-1:0]                   first;
+  logic [LANES-1:0]                   go;
+  logic [LANES-1:0]                   selected;
   logic [PARTITIONS-1:0][2*LANES-1:0] select;
 
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      selected[k] = |(go & group_member[k]);
-    end
+  for (genvar k = 0; k < LANES; k++) begin : g_lane
+    assign first[k] = pending_now[k] & !(|(pending_now & group_same_bank[k]));
 
-    for (int p = 0; p < PARTITIONS; p++) begin
-      for (int k = 0; k < LANES; k++) begin
-        select[p][k] = selected[k] & (group_bank[k] == 4'(2*p));
-        select[p][LANES+k] = selected[k] & (group_bank[k] == 4'(2*p+1));
-      end
+    // A group waits when the other bank of its partition sends a lower first lane
+    // and the two groups do not fit on the tree together.
+    assign go[k] = first[k] & !(|(first & group_clash[k]));
+
+    assign selected[k] = |(go & group_member[k]);
+
+    for (genvar p = 0; p < PARTITIONS; p++) begin : g_partition
+      assign select[p][k] = selected[k] & (group_bank[k] == 4'(2*p));
+      assign select[p][LANES+k] = selected[k] & (group_bank[k] == 4'(2*p+1));
     end
   end
 
-  // PENDING LANES
+  // PASS END
+  // A returning request without lanes is the one case of a pass with no lane.
+  // This cycle serves macro !issue_phase, so the next one serves macro issue_phase.
   logic [LANES-1:0] remaining;
+  logic [LANES-1:0] next_macro;
   logic             pass_valid;
 
-  // A returning request without lanes is the one case of a pass with no lane.
-  assign remaining = pending & ~selected;
-  assign pass_last = group_valid & (remaining == '0);
-  assign pass_valid = group_valid & ((selected != '0) | (pending == '0));
+  assign remaining = pending_now & ~selected;
+  assign pass_last = group_valid & (remaining == '0) & (pending_next == '0);
+  assign pass_valid = group_valid & ((selected != '0) | ((pending_now | pending_next) == '0));
+  assign next_macro = ~(load_macro ^ {LANES{issue_phase}});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending <= '0;
+      pending_now <= '0;
+      pending_next <= '0;
       issue_valid <= 1'b0;
       issue_phase <= 1'b0;
     end else begin
-      pending <= load ? load_mask : remaining;
+      pending_now <= load ? load_mask & next_macro : pending_next;
+      pending_next <= load ? load_mask & ~next_macro : remaining;
       issue_valid <= pass_valid;
-      issue_phase <= phase;
+      issue_phase <= !issue_phase;
     end
   end
 

@@ -3,29 +3,35 @@
 // Self-checking top-level testbench of the atomic unit, one test a run.
 module atu_tb;
 
+  import atu_pkg::TREE_INPUTS;
+
   // SPECIFICATION FIGURES
   localparam int LANES = 16;
+  localparam logic [3:0] OP_ADD = 4'd0;
   localparam logic [3:0] OP_XCHG = 4'd8;
   localparam logic [3:0] OP_FADD = 4'd9;
   localparam logic [3:0] OP_CAS = 4'd12;
   localparam int LATENCY_LIMIT = 14;
-  localparam int READY_EDGE = 4;        // edge 1 is the first to sample rst_n high
+  localparam int RESET_END_EDGE = 2;    // edge 1 is the first to sample rst_n high
+  localparam int READY_EDGE = 4;
   localparam real THROUGHPUT_TARGET = 8.0;
-  localparam int TREE_INPUTS = 4;       // association used by the generated vectors
   localparam int BIST_CYCLES = 10 * 256;
+  localparam int ALIVE_DELAY = 32;      // clk cycles from the end of a core reset to core_alive
+  localparam real PCLK_PERIOD = 10.0;
   localparam logic [11:0] CTRL = 12'h000;
   localparam logic [11:0] STATUS = 12'h004;
   localparam logic [11:0] CONFIG = 12'h008;
 
   // VECTOR FILES
-  localparam int FIELDS = 6 + 3 * LANES;
-  localparam int MAX_REQUESTS = 400;
-  localparam int MAX_RETURNS = 300;
+  localparam int HEADER = 2;            // request count, tree inputs
+  localparam int FIELDS = 7 + 3 * LANES;
+  localparam int MAX_REQUESTS = 6000;
+  localparam int MAX_RETURNS = 3000;
   localparam logic [7:0] QUIET = 8'h01;
-  localparam logic [7:0] CORE_RESET = 8'h02;
-  localparam logic [7:0] WORKLOAD = 8'h04;
-  localparam logic [7:0] MEASURE = 8'h08;
-  localparam logic [7:0] MARK = 8'h10;
+  localparam logic [7:0] WORKLOAD = 8'h02;
+  localparam logic [7:0] MEASURE = 8'h04;
+  localparam logic [7:0] MARK = 8'h08;
+  localparam logic [31:0] ALTERNATING = 32'd1;
 
   // RUN LIMITS
   localparam int CYCLE_LIMIT = 60000;
@@ -33,11 +39,13 @@ module atu_tb;
   localparam int QUIET_CYCLES = 400;
   localparam int WARMUP_CYCLES = 96;
   localparam int WINDOW_CYCLES = 1200;
+  localparam int ALTERNATING_WINDOW_CYCLES = 480;
   localparam int APB_WAIT_LIMIT = 4000;
 
   typedef struct packed {
     logic [15:0] number;           // record in the vector file
     logic [7:0] flags;
+    logic [7:0] reset_cycles;      // rst_n pulse before the request, 0 for none
     logic [3:0] op;
     logic returning;
     logic [15:0] mask;
@@ -136,7 +144,7 @@ module atu_tb;
   // The APB and scan clocks start off the core grid so that no edges meet.
   initial begin
     #2.9;
-    forever #5.0 pclk = ~pclk;
+    forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
   end
 
   initial begin
@@ -163,7 +171,7 @@ module atu_tb;
   end
 
   // VECTORS
-  logic [31:0] request_words [0:MAX_REQUESTS * FIELDS + 1];
+  logic [31:0] request_words [0:MAX_REQUESTS * FIELDS + HEADER];
   logic [31:0] expect_words [0:MAX_RETURNS * (LANES + 1) + 1];
   int request_count = 0;
   int expect_count = 0;
@@ -185,11 +193,14 @@ module atu_tb;
     if (expect_count < 0 || expect_count > MAX_RETURNS) begin
       fail($sformatf("cannot read %s", expect_file));
     end
-    if (int'(request_words[1 + request_count * FIELDS]) != request_count) begin
+    if (int'(request_words[HEADER + request_count * FIELDS]) != request_count) begin
       fail($sformatf("%s is truncated", request_file));
     end
     if (int'(expect_words[1 + expect_count * (LANES + 1)]) != expect_count) begin
       fail($sformatf("%s is truncated", expect_file));
+    end
+    if (int'(request_words[1]) != TREE_INPUTS) begin
+      fail($sformatf("%s was written for %0d tree inputs, atu_pkg has %0d", request_file, request_words[1], TREE_INPUTS));
     end
   endtask
 
@@ -200,18 +211,19 @@ module atu_tb;
   function automatic request_t record(input int number, input int expect_index);
     request_t request;
     int base;
-    base = 1 + number * FIELDS;
+    base = HEADER + number * FIELDS;
     request.number = 16'(number);
     request.flags = request_words[base][7:0];
-    request.op = request_words[base + 1][3:0];
-    request.returning = request_words[base + 2][0];
-    request.mask = request_words[base + 3][15:0];
-    request.tag = request_words[base + 4][7:0];
-    request.gap = request_words[base + 5][15:0];
+    request.reset_cycles = request_words[base + 1][7:0];
+    request.op = request_words[base + 2][3:0];
+    request.returning = request_words[base + 3][0];
+    request.mask = request_words[base + 4][15:0];
+    request.tag = request_words[base + 5][7:0];
+    request.gap = request_words[base + 6][15:0];
     for (int k = 0; k < LANES; k++) begin
-      request.address[16 * k +: 16] = request_words[base + 6 + k][15:0];
-      request.operand[32 * k +: 32] = request_words[base + 6 + LANES + k];
-      request.compare[32 * k +: 32] = request_words[base + 6 + 2 * LANES + k];
+      request.address[16 * k +: 16] = request_words[base + 7 + k][15:0];
+      request.operand[32 * k +: 32] = request_words[base + 7 + LANES + k];
+      request.compare[32 * k +: 32] = request_words[base + 7 + 2 * LANES + k];
     end
     request.expect_index = 16'(expect_index);
     return request;
@@ -262,29 +274,39 @@ module atu_tb;
   int unsigned worst_latency = 0;
 
   // RETURN CHECK
-  function automatic logic [31:0] lane_word(input logic [511:0] data, input int k);
-    return data[32 * k +: 32];
-  endfunction
-
-  function automatic logic [13:0] dword_of(input request_t request, input int k);
-    return request.address[16 * k + 2 +: 14];
-  endfunction
-
+  // The lane loops work on unpacked copies and only note what they find, and one failure is reported after
+  // them. This keeps the unrolled code small.
   task automatic check_return();
     pending_t head;
     request_t request;
+    logic [31:0] data [LANES];
+    logic [13:0] dwords [LANES];
     logic [15:0] open_lanes;
+    logic [15:0] stray;
     logic [15:0] banks_seen;
-    logic [31:0] got;
-    logic [31:0] want;
+    logic [1:0] macros_seen;
     logic [15:0] check;
     int base;
-    int macro;
+    int wrong;
+    int early;
+    int earlier;
+    int shared_bank;
     int latency;
 
     for (int k = 0; k < LANES; k++) begin
-      if (!ret_lane_mask[k] && lane_word(ret_data, k) != '0) begin
-        fail($sformatf("ret_data lane %0d is %h outside ret_lane_mask %h", k, lane_word(ret_data, k), ret_lane_mask));
+      data[k] = ret_data[32 * k +: 32];
+    end
+
+    // lanes and data from the first edge after the core reset ends
+    if (since_release > RESET_END_EDGE) begin
+      for (int k = 0; k < LANES; k++) begin
+        stray[k] = !ret_lane_mask[k] && data[k] != '0;
+      end
+      if (stray != '0) begin
+        fail($sformatf("ret_data is not zero in lanes %h outside ret_lane_mask %h", stray, ret_lane_mask));
+      end
+      if (!ret_valid && ret_lane_mask != '0) begin
+        fail($sformatf("ret_lane_mask %h with no return beat", ret_lane_mask));
       end
     end
     if (!ret_valid) begin
@@ -308,32 +330,47 @@ module atu_tb;
     end
 
     // lanes of one pass, lane order on each dword
+    for (int k = 0; k < LANES; k++) begin
+      dwords[k] = request.address[16 * k + 2 +: 14];
+    end
     base = 1 + int'(request.expect_index) * (LANES + 1);
     check = expect_words[base][15:0];
     banks_seen = '0;
-    macro = -1;
+    macros_seen = '0;
+    wrong = -1;
+    early = -1;
+    earlier = -1;
+    shared_bank = -1;
     for (int k = 0; k < LANES; k++) begin
       if (ret_lane_mask[k]) begin
-        got = lane_word(ret_data, k);
-        want = expect_words[base + 1 + k];
-        if (check[k] && got != want) begin
-          fail($sformatf("request %0d op %0d tag %h lane %0d dword %h: expected %h, got %h",
-                         request.number, request.op, request.tag, k, dword_of(request, k), want, got));
+        if (check[k] && data[k] != expect_words[base + 1 + k]) begin
+          wrong = k;
         end
         for (int j = 0; j < k; j++) begin
-          if (open_lanes[j] && !ret_lane_mask[j] && dword_of(request, j) == dword_of(request, k)) begin
-            fail($sformatf("request %0d: lane %0d returned before lane %0d of the same dword", request.number, k, j));
+          if (open_lanes[j] && !ret_lane_mask[j] && dwords[j] == dwords[k]) begin
+            early = k;
+            earlier = j;
           end
         end
-        if (banks_seen[dword_of(request, k) % 16]) begin
-          fail($sformatf("request %0d: two lanes of bank %0d in one return beat", request.number, dword_of(request, k) % 16));
+        if (banks_seen[dwords[k][3:0]]) begin
+          shared_bank = int'(dwords[k][3:0]);
         end
-        banks_seen[dword_of(request, k) % 16] = 1'b1;
-        if (macro >= 0 && macro != int'(dword_of(request, k)[4])) begin
-          fail($sformatf("request %0d: lanes of both macros in one return beat", request.number));
-        end
-        macro = int'(dword_of(request, k)[4]);
+        banks_seen[dwords[k][3:0]] = 1'b1;
+        macros_seen[dwords[k][4]] = 1'b1;
       end
+    end
+    if (wrong >= 0) begin
+      fail($sformatf("request %0d op %0d tag %h lane %0d dword %h: expected %h, got %h", request.number,
+                     request.op, request.tag, wrong, dwords[wrong], expect_words[base + 1 + wrong], data[wrong]));
+    end
+    if (early >= 0) begin
+      fail($sformatf("request %0d: lane %0d returned before lane %0d of the same dword", request.number, early, earlier));
+    end
+    if (shared_bank >= 0) begin
+      fail($sformatf("request %0d: two lanes of bank %0d in one return beat", request.number, shared_bank));
+    end
+    if (macros_seen == 2'b11) begin
+      fail($sformatf("request %0d: lanes of both macros in one return beat", request.number));
     end
     returned = returned | ret_lane_mask;
 
@@ -443,9 +480,8 @@ module atu_tb;
     end
   endtask
 
-  // The second beat of compare-and-swap carries only data, so its other fields get junk.
+  // The second beat of compare-and-swap carries only data, so its other fields keep their junk.
   task automatic drive_beat();
-    drive_idle();
     req_valid = 1'b1;
     if (current.op == OP_CAS && !second_beat) begin
       req_data = current.compare;
@@ -471,13 +507,11 @@ module atu_tb;
       gap_left = int'(current.gap);
     end
 
+    drive_idle();
     if (offer_busy && !hold_idle && gap_left == 0) begin
       drive_beat();
-    end else begin
-      drive_idle();
-      if (offer_busy && !hold_idle) begin
-        gap_left = gap_left - 1;
-      end
+    end else if (offer_busy && !hold_idle) begin
+      gap_left = gap_left - 1;
     end
   end
 
@@ -519,18 +553,10 @@ module atu_tb;
     hold_idle = 1'b0;
   endtask
 
-  task automatic core_reset_pulse(input int edges);
-    core_reset_enter();
-    repeat (edges - 1) begin
-      tick();
-    end
-    rst_n = 1'b1;
-  endtask
-
   // WORKLOAD
   int workload_start = 0;
 
-  task automatic queue_workload(input int count, input logic [31:0] seed);
+  task automatic queue_workload(input int count, input logic [31:0] seed, input logic [31:0] mix);
     request_t request;
     logic [31:0] state;
     logic [3:0] banks [LANES];
@@ -552,7 +578,7 @@ module atu_tb;
       request = '0;
       request.number = 16'hFFFF;
       request.flags = WORKLOAD;
-      request.op = OP_FADD;
+      request.op = (mix == ALTERNATING && number % 2 == 1) ? OP_ADD : OP_FADD;
       request.mask = 16'hFFFF;
       request.tag = 8'(number);
       for (int k = 0; k < LANES; k++) begin
@@ -565,10 +591,12 @@ module atu_tb;
     end
   endtask
 
-  task automatic measure_workload();
+  task automatic measure_workload(input logic [31:0] mix);
     longint unsigned start_lanes;
     real start_ns;
     real rate;
+    int window;
+    window = (mix == ALTERNATING) ? ALTERNATING_WINDOW_CYCLES : WINDOW_CYCLES;
     while (accepted_requests == 0 || workload_lanes == 0) begin
       tick();
     end
@@ -578,70 +606,72 @@ module atu_tb;
     end
     start_lanes = workload_lanes;
     start_ns = $realtime;
-    while (int'(cycle) < workload_start + WARMUP_CYCLES + WINDOW_CYCLES) begin
+    while (int'(cycle) < workload_start + WARMUP_CYCLES + window) begin
       tick();
     end
     if (!offer_busy && offer_queue.size() == 0) begin
       fail("the workload ended before its window");
     end
-    rate = real'(workload_lanes - start_lanes) / real'(WINDOW_CYCLES);
-    $display("FIGURE workload_window_start_ns %0.1f", start_ns);
-    $display("FIGURE workload_window_end_ns %0.1f", $realtime);
-    $display("FIGURE lane_atomics_per_cycle %0.3f", rate);
+    rate = real'(workload_lanes - start_lanes) / real'(window);
+    if (mix == ALTERNATING) begin
+      $display("FIGURE alternating_lane_atomics_per_cycle %0.3f", rate);
+    end else begin
+      $display("FIGURE workload_window_start_ns %0.1f", start_ns);
+      $display("FIGURE workload_window_end_ns %0.1f", $realtime);
+      $display("FIGURE lane_atomics_per_cycle %0.3f", rate);
+    end
     if (rate < THROUGHPUT_TARGET) begin
       fail($sformatf("%0.3f lane-atomics a cycle, below %0.1f", rate, THROUGHPUT_TARGET));
     end
   endtask
 
   // FILE PLAYBACK
+  // One process plays the records up to play_limit, so that its steps are built once.
+  int play_limit = 0;
   int next_record = 0;
   int next_expect = 0;
   logic marked = 1'b0;
 
-  task automatic play(input int count);
+  initial begin
     request_t request;
-    int stop;
-    stop = next_record + count;
-    if (stop > request_count) begin
-      stop = request_count;
-    end
-    while (next_record < stop) begin
+    forever begin
+      wait (next_record < play_limit);
       request = record(next_record, next_expect);
-      next_record++;
       if (returns(request)) begin
         next_expect++;
       end
 
       if ((request.flags & QUIET) != '0) begin
         wait_quiet();
-        repeat (QUIET_CYCLES) begin
-          tick();
-        end
+        wait_cycles(QUIET_CYCLES);
       end
-      if ((request.flags & CORE_RESET) != '0) begin
+      if (request.reset_cycles != '0) begin
         wait_offered();
         core_reset_enter();
         offer_queue.push_back(request);
-        wait_cycles(5);
+        wait_cycles(int'(request.reset_cycles) - 1);
         rst_n = 1'b1;
-        continue;
-      end
-      if ((request.flags & MARK) != '0) begin
-        wait_offered();
-        marked = 1'b1;
-      end
-      if ((request.flags & WORKLOAD) != '0) begin
+      end else if ((request.flags & WORKLOAD) != '0) begin
         wait_quiet();
-        queue_workload(int'(request.operand[31:0]), request.operand[63:32]);
-        measure_workload();
-        continue;
+        queue_workload(int'(request.operand[31:0]), request.operand[63:32], request.operand[95:64]);
+        measure_workload(request.operand[95:64]);
+      end else begin
+        if ((request.flags & MARK) != '0) begin
+          wait_offered();
+          marked = 1'b1;
+        end
+        offer_queue.push_back(request);
       end
-      offer_queue.push_back(request);
+      next_record++;
     end
-  endtask
+  end
 
-  task automatic play_all();
-    play(request_count);
+  task automatic play(input int count);
+    play_limit = next_record + count;
+    if (play_limit > request_count) begin
+      play_limit = request_count;
+    end
+    wait (next_record == play_limit);
   endtask
 
   task automatic finish_traffic();
@@ -658,41 +688,65 @@ module atu_tb;
   endtask
 
   // APB
+  // One process makes every transfer, so that its steps are built once.
   logic apb_core_reset_check = 1'b0;
+  real transfer_end_ns = 0.0;
+  int apb_requested = 0;
+  int apb_completed = 0;
+  logic apb_write_transfer = 1'b0;
+  logic [11:0] apb_address = '0;
+  logic [31:0] apb_write_data = '0;
+  logic [31:0] apb_read_data = '0;
+  logic apb_error = 1'b0;
+
+  initial begin
+    int waited;
+    forever begin
+      wait (apb_completed != apb_requested);
+      @(negedge pclk);
+      psel = 1'b1;
+      penable = 1'b0;
+      pwrite = apb_write_transfer;
+      paddr = apb_address;
+      pwdata = apb_write_data;
+      @(posedge pclk);
+      @(negedge pclk);
+      penable = 1'b1;
+      waited = 0;
+      forever begin
+        @(posedge pclk);
+        if (apb_core_reset_check && !rst_n && pready) begin
+          fail("pready high for a start write while the core is in reset");
+        end
+        if (pready) begin
+          break;
+        end
+        waited++;
+        if (waited > APB_WAIT_LIMIT) begin
+          fail($sformatf("APB transfer to %h never completed", apb_address));
+        end
+      end
+      transfer_end_ns = $realtime;
+      apb_read_data = prdata;
+      apb_error = pslverr;
+      @(negedge pclk);
+      psel = 1'b0;
+      penable = 1'b0;
+      paddr = junk()[11:0];
+      pwdata = junk();
+      apb_completed++;
+    end
+  end
 
   task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output logic error);
-    int waited;
-    @(negedge pclk);
-    psel = 1'b1;
-    penable = 1'b0;
-    pwrite = write;
-    paddr = address;
-    pwdata = data;
-    @(posedge pclk);
-    @(negedge pclk);
-    penable = 1'b1;
-    waited = 0;
-    forever begin
-      @(posedge pclk);
-      if (apb_core_reset_check && !rst_n && pready) begin
-        fail("pready high for a start write while the core is in reset");
-      end
-      if (pready) begin
-        break;
-      end
-      waited++;
-      if (waited > APB_WAIT_LIMIT) begin
-        fail($sformatf("APB transfer to %h never completed", address));
-      end
-    end
-    read_data = prdata;
-    error = pslverr;
-    @(negedge pclk);
-    psel = 1'b0;
-    penable = 1'b0;
-    paddr = junk()[11:0];
-    pwdata = junk();
+    apb_write_transfer = write;
+    apb_address = address;
+    apb_write_data = data;
+    apb_requested++;
+    wait (apb_completed == apb_requested);
+    read_data = apb_read_data;
+    error = apb_error;
   endtask
 
   task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
@@ -746,6 +800,27 @@ module atu_tb;
     apb_transfer(1'b1, 12'hFFC, 32'h1, data, error);
     if (!error) begin
       fail("no pslverr on a write of unmapped 0xFFC");
+    end
+  endtask
+
+  // core_alive rises ALIVE_DELAY cycles after the core reset ends and reaches pclk through two flops,
+  // so a start write cannot complete before the second pclk edge after the first one that sees it.
+  // Called as rst_n is released, a quarter period after a rising edge.
+  real alive_bound_ns = 0.0;
+
+  task automatic find_alive_bound();
+    repeat (2) begin
+      @(posedge clk);
+    end
+    #(real'(ALIVE_DELAY) * period_ns);
+    @(posedge pclk);
+    alive_bound_ns = $realtime + 2.0 * PCLK_PERIOD;
+  endtask
+
+  task automatic check_alive_bound(input string when);
+    if (transfer_end_ns < alive_bound_ns) begin
+      fail($sformatf("a start written %s completed at %0.1f ns, before core_alive could be seen at %0.1f ns",
+                     when, transfer_end_ns, alive_bound_ns));
     end
   endtask
 
@@ -821,8 +896,7 @@ module atu_tb;
   endtask
 
   // The first request is offered from the second reset edge, so it also tests acceptance right after reset.
-  task automatic run_traffic(input logic scan);
-    load_vectors();
+  task automatic start_traffic(input logic scan);
     fork
       start_resets(1'b0, scan);
       begin
@@ -831,31 +905,19 @@ module atu_tb;
         play(1);
       end
     join
-    play_all();
+  endtask
+
+  task automatic run_traffic(input logic scan);
+    start_traffic(scan);
+    play(request_count);
     finish_traffic();
   endtask
 
-  task automatic run_latency();
-    run_traffic(1'b0);
-    if (measured == 0) begin
-      fail("no latency measured");
-    end
-    $display("FIGURE return_latency_cycles %0d", worst_latency);
-  endtask
-
   task automatic run_apb_reset();
-    load_vectors();
-    fork
-      start_resets(1'b0, 1'b0);
-      begin
-        tick();
-        tick();
-        play(1);
-      end
-    join
+    start_traffic(1'b0);
     fork
       begin
-        play_all();
+        play(request_count);
         finish_traffic();
       end
       begin
@@ -897,8 +959,6 @@ module atu_tb;
   task automatic run_mbist();
     logic fail_bit;
     real cycles;
-    request_t request;
-    load_vectors();
 
     // The first request waits at the port through the whole mode.
     start_resets(1'b1, 1'b0);
@@ -923,12 +983,18 @@ module atu_tb;
 
     // a core reset inside the mode keeps the result
     wait_cycles(4);
-    core_reset_pulse(6);
-    wait_cycles(8);
-    expect_status(3'b001, "after a core reset");
+    core_reset_enter();
+    expect_status(3'b001, "during a core reset");
+    tick();
+    rst_n = 1'b1;
 
-    // a run aborted by the core reset that leaves the mode
-    apb_write(CTRL, 32'h1);
+    // A start written in the first cycle after the reset waits for core_alive. The core reset
+    // that leaves the mode aborts its run.
+    fork
+      find_alive_bound();
+      apb_write(CTRL, 32'h1);
+    join
+    check_alive_bound("right after a core reset");
     wait_cycles(BIST_CYCLES / 3);
     expect_status(3'b100, "while memory BIST runs");
     rst_n = 1'b0;
@@ -940,7 +1006,7 @@ module atu_tb;
     wait_cycles(4);
     rst_n = 1'b1;
 
-    play_all();
+    play(request_count);
     finish_traffic();
     wait_cycles(BIST_CYCLES);
     expect_result(1'b0, 1'b0, "after the aborted memory BIST");
@@ -974,8 +1040,10 @@ module atu_tb;
         end
         tick();
         rst_n = 1'b1;
+        find_alive_bound();
       end
     join
+    check_alive_bound("during a core reset");
     poll_done(fail_bit, cycles);
     if (!fail_bit) begin
       fail("memory BIST missed the injected fault");
@@ -1014,21 +1082,30 @@ module atu_tb;
       test = "none";
       fail("no +test plusarg");
     end
+    if (test != "mbist_fault") begin
+      load_vectors();
+    end
     case (test)
       "workload",
+      "latency",
       "same_word",
       "halves",
       "stride",
       "rounding",
       "mixed",
-      "random": run_traffic(1'b0);
-      "core_reset": run_traffic(1'b1);
-      "latency": run_latency();
+      "random",
+      "core_reset": run_traffic(test == "core_reset");
       "apb_reset": run_apb_reset();
       "mbist": run_mbist();
       "mbist_fault": run_mbist_fault();
       default: fail("unknown test");
     endcase
+    if (test == "latency") begin
+      if (measured == 0) begin
+        fail("no latency measured");
+      end
+      $display("FIGURE return_latency_cycles %0d", worst_latency);
+    end
     $display("test %s: %0d requests accepted, %0d returns checked, %0d dropped by reset",
              test, accepted_requests, checked_returns, dropped_returns);
     if (!failed) begin
