@@ -32,9 +32,10 @@ step partition-place make partition-place
 step partition-early signoff run signoff/atu_partition.toml --early build/atu_partition/place/3_place.odb --out build/signoff/ci-partition-early -j 8
 step floorplan-check make check-floorplan
 
-# TOP SYNTHESIS
+# TOP SYNTHESIS AND FLOORPLAN
 step top-synth make top-synth
 step top-early signoff run signoff/atu.toml --early build/atu/synth/1_synth.v --out build/signoff/ci-top-early -j 8
+step top-floorplan-check make check-top-floorplan
 
 echo "${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then
