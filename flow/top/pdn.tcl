@@ -98,8 +98,12 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-for {set column 0} {$bump_first + $column * $bump_pitch < $width} {incr column} {
-  for {set row 0} {$bump_first + $row * $bump_pitch < $height} {incr row} {
+# A bump whose straps would reach past the core, within a strap pair of the die's edge, is left out.
+set bump_reach [expr {$bump_strap_centre + $bump_strap_width / 2}]
+set core_right [microns [$core xMax]]
+set core_top [microns [$core yMax]]
+for {set column 0} {$bump_first + $column * $bump_pitch + $bump_reach <= $core_right} {incr column} {
+  for {set row 0} {$bump_first + $row * $bump_pitch + $bump_reach <= $core_top} {incr row} {
     set x [expr {$bump_first + $column * $bump_pitch}]
     set y [expr {$bump_first + $row * $bump_pitch}]
     set net_name [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
