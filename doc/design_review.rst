@@ -81,18 +81,22 @@ First review
      - high
      - The channel holds only the macro input flops and hold buffers. The ALU
        sits at the channel's mouth.
-     - placed partition utilization and congestion (open)
+     - ``partition-place-2``: 55.0% utilization, no overflow, channels at
+       27% of their rows
    * - DR-10
      - The top's unit table added up to 14,000 cells, not 17,000.
      - medium
-     - Rebuilt from register widths, then replaced by the first synthesis.
-     - first synthesis, cells per unit (open)
+     - Rebuilt from register widths, then replaced by the first synthesis:
+       the top has 23,913 cells and 6,289 flops, over the estimate of 16,000,
+       mostly in the grouping stage and the input buffer. The RTL sets no size.
+     - ``top-place-2``, ``excerpts/top_synth_units.txt``
    * - DR-11
      - Partition origins at 5, 139, 273 and 407 um lie off the M3 and M5
        tracks.
      - medium
      - Partition origins and widths are multiples of 0.432 um in x.
-     - floorplan check in CI; top global route (open)
+     - top floorplan check in CI; top global route (open: the top is placed,
+       not routed)
 
 Second review
 -------------
@@ -119,8 +123,12 @@ Second review
      - A compare beat on the issue bus makes a stream of spread
        compare-and-swaps reach 16 lanes in 3 cycles, below 8 a cycle.
      - high
-     - Same fix as DR-1. A compare-and-swap issues in two cycles.
-     - ``latency``, ``mixed``
+     - Same fix as DR-1. A compare-and-swap issues in two cycles. In the
+       case's second part, three spread requests ahead of the compare-and-swap
+       use the same 16 banks, so it waits on bank conflicts, which the
+       14-cycle limit leaves out.
+     - ``latency``, ``mixed``, front-end unit bench (2.000 issue cycles per
+       spread compare-and-swap)
    * - DR-14
      - A BIST start written during core reset is accepted and lost, and a
        second start can read the first run's done.
@@ -142,4 +150,4 @@ Second review
      - medium
      - Each macro has its own row register, and every op lands two cycles after
        its access, so results never meet.
-     - ``stride`` (open: throughput figure for alternating ops)
+     - ``stride``: ``alternating_lane_atomics_per_cycle`` 8.000

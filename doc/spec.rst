@@ -185,7 +185,9 @@ Partition
 At the plan's estimate of 27,000 cells of about 0.11 um\ :sup:`2` the cells
 take 2,970 um\ :sup:`2`. The four macros take 4 x 16.72 x 42 = 2,809
 um\ :sup:`2`. At 54% utilization over the core that is 10,700 um\ :sup:`2`, for
-example 124 x 86 um. The outline is recomputed from each synthesis.
+example 124 x 86 um. The floorplan script recomputes the outline from each
+synthesis. With ``N`` = 2 the cells take 3,462 um\ :sup:`2`, and the outline is
+127.008 x 92.61 um, 53.8% at the floorplan.
 
 The macros stand upright along the edge away from the spine, in two facing
 pairs, one pair a bank, with a 12 um channel between the pin edges of a pair.
@@ -205,9 +207,10 @@ The issue bus carries 16 x (10 + 32 + 32) bits of index, operand and compare
 value, plus about 8 control bits, to all eight partitions: 1,192 wires. Each
 partition also gets its own 32-bit lane select, 256 wires at the west end. The
 result merge brings 529 bits from every column. About 1,980 horizontal wires
-therefore pass the west end of the spine. In 80 um, M4 (0.048 um pitch) and M6
-(0.064 um pitch) give 1,666 + 1,250 = 2,916 tracks before straps, so the spine
-is 68% full there and emptier to the east.
+therefore pass the west end of the spine. The floorplan script sizes the spine
+so that they take 60% of the M4 (0.048 um pitch) and M6 (0.064 um pitch)
+tracks, 90.3 um, rounded up to 90.99 um on the placement grid. With 11.664 um
+channels the die is 578.88 x 289.44 um, a 2:1 rectangle.
 
 Clock
 ~~~~~
