@@ -11,6 +11,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 include flow/partition.mk
 include flow/top.mk
 include flow/checks.mk
+include flow/ir.mk
 
 .PHONY: help ci cases model unit bench-check early-check signoff signoff-partition signoff-top
 
