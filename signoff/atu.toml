@@ -28,3 +28,10 @@ sdc = ["flow/constraints/atu_shift.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["flow/constraints/atu_mbist.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, the sixteen chains and their lockup latches are added in the layout; the RTL ties the chains' outputs low"

@@ -56,3 +56,10 @@ output_ns = [0.0, 6.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops and the four chains are stitched after global placement, so the RTL and the synthesized netlist have neither"

@@ -19,13 +19,34 @@ module fakeram_256x64 (
   int          fault_count;
   int          read_count;
 
-  function automatic bit path_contains(string path, string part);
-    for (int i = 0; i + part.len() <= path.len(); i++) begin
+  // The pattern's parts, split at '*', must appear in order. A netlist flattens names with '/',
+  // so "u_partition_7*u_sram_1_1" matches the RTL's and the netlist's instance alike.
+  function automatic int find_from(string path, string part, int start);
+    for (int i = start; i + part.len() <= path.len(); i++) begin
       if (path.substr(i, i + part.len() - 1) == part) begin
-        return 1'b1;
+        return i + part.len();
       end
     end
-    return 1'b0;
+    return -1;
+  endfunction
+
+  function automatic bit path_contains(string path, string pattern);
+    int position;
+    int part_start;
+    position = 0;
+    part_start = 0;
+    for (int i = 0; i <= pattern.len(); i++) begin
+      if (i == pattern.len() || pattern[i] == "*") begin
+        if (i > part_start) begin
+          position = find_from(path, pattern.substr(part_start, i - 1), position);
+          if (position < 0) begin
+            return 1'b0;
+          end
+        end
+        part_start = i + 1;
+      end
+    end
+    return 1'b1;
   endfunction
 
   // RANDOM CONTENTS AND FAULT PLUSARGS
