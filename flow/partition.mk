@@ -31,11 +31,16 @@ PARTITION_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PARTITION_OPENROAD = BUILD_DIR=$(PARTITION_BUILD) DONT_USE_CELLS="$(PARTITION_DONT_USE)" QT_QPA_PLATFORM=offscreen \
 	openroad -exit -no_init -threads $(PARTITION_THREADS)
 
-.PHONY: partition-synth partition-floorplan partition-place check-floorplan partition-force
+.PHONY: partition-synth partition-floorplan partition-place partition-cts partition-route partition-final \
+	check-floorplan partition-force
 
 partition-synth: $(PARTITION_BUILD)/synth/1_synth.odb
 partition-floorplan: $(PARTITION_BUILD)/floorplan/2_3_pdn.odb
 partition-place: $(PARTITION_BUILD)/place/3_place.odb $(PARTITION_BUILD)/place/modes.ok
+partition-cts: $(PARTITION_BUILD)/cts/4_cts.odb
+partition-route: $(PARTITION_BUILD)/route/5_route.odb
+partition-final: $(PARTITION_BUILD)/final/6_final.gds \
+	$(foreach corner,slow typical fast,$(PARTITION_BUILD)/views/atu_partition_$(corner).lib)
 
 # SYNTHESIS
 $(PARTITION_BUILD)/stamps/synth: partition-force
@@ -75,6 +80,55 @@ $(PARTITION_BUILD)/stamps/place: $(PARTITION_BUILD)/floorplan/2_3_pdn.odb partit
 $(PARTITION_BUILD)/place/3_place.odb: $(PARTITION_BUILD)/stamps/place
 	mkdir -p $(@D)
 	$(PARTITION_OPENROAD) -log $(PARTITION_BUILD)/logs/3_place.log flow/partition/place.tcl
+
+$(PARTITION_BUILD)/stamps/cts: $(PARTITION_BUILD)/place/3_place.odb partition-force
+	scripts/stamp.sh $@ $< flow/partition/cts.tcl flow/partition/report.tcl flow/partition/channels.tcl $(PARTITION_COMMON) $(PARTITION_SDC)
+
+$(PARTITION_BUILD)/cts/4_cts.odb: $(PARTITION_BUILD)/stamps/cts
+	mkdir -p $(@D)
+	$(PARTITION_OPENROAD) -log $(PARTITION_BUILD)/logs/4_cts.log flow/partition/cts.tcl
+
+# Detailed routing is most of the run, so it gets the eight threads that a partition may take.
+$(PARTITION_BUILD)/stamps/route: $(PARTITION_BUILD)/cts/4_cts.odb partition-force
+	scripts/stamp.sh $@ $< flow/partition/route.tcl flow/partition/report.tcl flow/partition/channels.tcl \
+	  $(PARTITION_COMMON) $(PARTITION_SDC)
+
+$(PARTITION_BUILD)/route/5_route.odb: private PARTITION_THREADS = 8
+$(PARTITION_BUILD)/route/5_route.odb: $(PARTITION_BUILD)/stamps/route
+	mkdir -p $(@D)
+	$(PARTITION_OPENROAD) -log $(PARTITION_BUILD)/logs/5_route.log flow/partition/route.tcl
+
+# HAND-OFF
+$(PARTITION_BUILD)/stamps/final: $(PARTITION_BUILD)/route/5_route.odb partition-force
+	scripts/stamp.sh $@ $< flow/partition/final.tcl flow/partition/report.tcl $(PARTITION_COMMON) $(PARTITION_SDC)
+
+$(PARTITION_BUILD)/final/6_final.odb: $(PARTITION_BUILD)/stamps/final
+	mkdir -p $(@D)
+	$(PARTITION_OPENROAD) -log $(PARTITION_BUILD)/logs/6_final.log flow/partition/final.tcl
+
+# The stream takes the platform's layer map from its KLayout technology, whose LEF paths count from the DEF's
+# folder. The macro has no layout in the kit and stays an empty cell.
+PARTITION_PLATFORM = $(FLOW_HOME)/platforms/asap7
+PARTITION_LEFS = $(PARTITION_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PARTITION_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PARTITION_PLATFORM)/lef/fakeram_256x64.lef
+PARTITION_GDS = $(foreach vt,L R SL,$(PARTITION_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(PARTITION_BUILD)/final/6_final.gds: $(PARTITION_BUILD)/final/6_final.odb
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PARTITION_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(PARTITION_BUILD)/final/klayout.lyt --lef-files $(PARTITION_LEFS) --reference-dir $(PARTITION_BUILD)/final
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=atu_partition -rd in_def=$(PARTITION_BUILD)/final/6_final.def \
+	  -rd in_files="$(PARTITION_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(PARTITION_BUILD)/final/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(PARTITION_BUILD)/logs/6_gds.log 2>&1
+
+# Each corner's Liberty is written in a session of its own, because with several corners loaded every view gets
+# the slow clock-to-output.
+$(PARTITION_BUILD)/stamps/views: $(PARTITION_BUILD)/final/6_final.odb partition-force
+	scripts/stamp.sh $@ $< flow/partition/views.tcl flow/partition/views.sdc $(PARTITION_COMMON)
+
+$(PARTITION_BUILD)/views/atu_partition_%.lib: $(PARTITION_BUILD)/stamps/views
+	mkdir -p $(@D)
+	CORNER=$* $(PARTITION_OPENROAD) -log $(PARTITION_BUILD)/logs/6_views_$*.log flow/partition/views.tcl
 
 # MODES
 # Every mode's SDC must match the placed netlist and leave no endpoint unconstrained.

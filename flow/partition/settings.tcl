@@ -28,3 +28,21 @@ set scan_band 5.0               ;# height of the bands a chain takes in turn
 # PLACEMENT
 set place_density 0.60
 set slvt_limit 0.25
+
+# CLOCK TREE
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_wire_layer M5          ;# the platform's clock wire estimate is 51 ohm/um, M5 has 19
+
+# TIMING REPAIR
+set setup_margin 20              ;# ps, routing took up to 10 ps from the global route's estimate
+set hold_margin 10               ;# ps, the same, and flat timing at the top reads a block's hold a few ps worse
+
+# Every issue input needs about 40 ps of hold at both corners, because its minimum delay counts from the mean clock
+# arrival with 5% OCV on both clock paths. The platform bars the delay cells with the other *xp* cells, and we free
+# them for hold repair alone, where one replaces three or four BUFx2.
+set hold_cells HB*xp67_ASAP7_75t_*
+
+# ROUTING
+set global_route_adjustment 0.25
+set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}   ;# in each Vt, to match the implants
