@@ -39,6 +39,26 @@ top-floorplan: $(TOP_BUILD)/pdn.odb
 top-place: $(TOP_BUILD)/place.odb
 
 # PARTITION ABSTRACT
+# TOP_VIEWS names the partition's routed views, and TOP_PARTITION_GDS its layout. They are copied here together,
+# so that a later partition run does not change the top's inputs under a running stage. They are no make
+# prerequisites, because a top run must never start the partition's own stages. Without TOP_VIEWS, the abstract
+# is written from TOP_ABSTRACT_SOURCE.
+TOP_VIEWS ?=
+TOP_PARTITION_GDS ?= build/atu_partition/final/6_final.gds
+ifneq ($(TOP_VIEWS),)
+TOP_VIEW_FILES = $(addprefix $(TOP_VIEWS)/,atu_partition.lef $(foreach corner,slow typical fast,atu_partition_$(corner).lib))
+
+$(TOP_BUILD)/stamps/views: top-force
+	scripts/stamp.sh $@ $(TOP_VIEW_FILES) $(TOP_PARTITION_GDS)
+
+$(TOP_ABSTRACT_DIR)/atu_partition.gds: $(TOP_BUILD)/stamps/views
+	mkdir -p $(TOP_ABSTRACT_DIR)
+	cp $(TOP_PARTITION_GDS) $@
+
+$(TOP_ABSTRACT_DIR)/atu_partition%: $(TOP_BUILD)/stamps/views
+	mkdir -p $(TOP_ABSTRACT_DIR)
+	cp $(TOP_VIEWS)/atu_partition$* $@
+else
 # One session for each view, because a session with several corners gives every view the slow timing.
 $(TOP_BUILD)/stamps/abstract: $(TOP_ABSTRACT_SOURCE) top-force
 	scripts/stamp.sh $@ $(TOP_ABSTRACT_SOURCE) flow/top/abstract.tcl
@@ -52,6 +72,7 @@ $(TOP_ABSTRACT_DIR)/atu_partition_%.lib: $(TOP_BUILD)/stamps/abstract
 	mkdir -p $(TOP_BUILD)/logs
 	ABSTRACT_VIEW=$* PARTITION_ODB=$(TOP_ABSTRACT_SOURCE) ABSTRACT_DIR=$(TOP_ABSTRACT_DIR) \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/abstract_$*.log flow/top/abstract.tcl
+endif
 
 # SYNTHESIS
 $(TOP_BUILD)/stamps/synth: $(TOP_ABSTRACT) top-force
@@ -94,3 +115,55 @@ check-top-floorplan: $(TOP_BUILD)/place.odb
 check-top-floorplan-bad: $(TOP_BUILD)/place.odb
 	PLACED_ODB=$< BAD_ODB=$(TOP_BUILD)/turned_partition.odb openroad -exit -no_init tests/cases/top_floorplan_turned_partition.tcl
 	! PLACED_ODB=$(TOP_BUILD)/turned_partition.odb openroad -exit -no_init scripts/check_top_floorplan.tcl
+
+# BACK END
+# The back end needs the routed partition's views and layout, so it runs with TOP_VIEWS set.
+
+.PHONY: top-scan top-cts top-route top-final
+
+top-scan: $(TOP_BUILD)/scan.odb
+top-cts: $(TOP_BUILD)/cts.odb
+top-route: $(TOP_BUILD)/route/5_route.odb
+top-final: $(TOP_BUILD)/final/6_final.gds
+
+$(TOP_BUILD)/stamps/scan: $(TOP_BUILD)/place.odb top-force
+	scripts/stamp.sh $@ $< flow/top/scan.tcl
+
+$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/stamps/scan
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/scan.log flow/top/scan.tcl
+
+$(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/scan.odb top-force
+	scripts/stamp.sh $@ $< flow/top/cts.tcl $(TOP_SDC) $(TOP_ABSTRACT)
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/stamps/cts
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/cts.log flow/top/cts.tcl
+
+$(TOP_BUILD)/stamps/route: $(TOP_BUILD)/cts.odb top-force
+	scripts/stamp.sh $@ $< flow/top/route.tcl
+
+$(TOP_BUILD)/route/5_route.odb: $(TOP_BUILD)/stamps/route
+	mkdir -p $(@D)
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/route.log flow/top/route.tcl
+
+$(TOP_BUILD)/stamps/final: $(TOP_BUILD)/route/5_route.odb top-force
+	scripts/stamp.sh $@ $< flow/top/final.tcl
+
+$(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/stamps/final
+	mkdir -p $(@D)
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/final.log flow/top/final.tcl
+
+# The partition enters the stream as its own layout, read after the kit's cells. The technology's LEF paths count
+# from the DEF's folder.
+TOP_PLATFORM = $(FLOW_HOME)/platforms/asap7
+TOP_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(TOP_ABSTRACT_DIR)/atu_partition.lef
+TOP_GDS = $(foreach vt,L R SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	$(TOP_ABSTRACT_DIR)/atu_partition.gds
+
+$(TOP_BUILD)/final/6_final.gds: $(TOP_BUILD)/final/6_final.odb $(TOP_ABSTRACT_DIR)/atu_partition.gds
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(TOP_BUILD)/final/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD)/final
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=atu -rd in_def=$(TOP_BUILD)/final/6_final.def \
+	  -rd in_files="$(TOP_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/final/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/6_gds.log 2>&1

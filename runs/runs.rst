@@ -59,11 +59,49 @@ placement, the routability estimate's global route). Area is the die.
      - 0
      - not run
      - 578.88 x 289.44 = 167,551
+   * - ``partition-route-1``
+     - atu_partition, N = 4
+     - dc730fe scripts
+     - detailed route
+     - -0.9 (func)
+     - not read
+     - -2.2 (FF)
+     - 0
+     - 0
+     - 139.968 x 101.25 = 14,172
+   * - ``partition-signoff-1``
+     - atu_partition, N = 2
+     - dc730fe scripts
+     - whole sign-off run
+     - +9.9
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0
+     - 127.008 x 92.61 = 11,762
+   * - ``partition-signoff-2``
+     - atu_partition, N = 2, M5 straps at 2.7 um
+     - grid change of this commit
+     - power, ir and slack checks
+     - -0.7
+     - -1.5
+     - +3.8 (FF)
+     - 0
+     - 0
+     - 127.008 x 92.61 = 11,762
 
 Records:
 
 - ``sizing_trial.rst``: the choice of ``TREE_INPUTS``
 - ``partition_place.rst``: ``partition-place-1`` and ``-2``
 - ``top_place.rst``: ``top-place-1`` and ``-2``
+- ``partition_cts_1.rst``, ``partition_route_1.rst``: the partition's first
+  clock tree and routing, at N = 4
+- ``partition_signoff_1.rst``: the first whole sign-off run of the routed
+  partition, at N = 2
+- ``partition_signoff_2.rst``: IR drop before and after denser M5 straps, with
+  maps of both virus loads in ``images/``
+- ``top_cts_1.rst``, ``top_cts_2.rst``, ``top_route_1.rst``: the top's clock
+  tree and routing trials
 
 Short report excerpts of the newest runs are in ``excerpts/``.

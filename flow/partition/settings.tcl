@@ -17,7 +17,7 @@ set max_routing_layer M6
 set min_clock_layer M4
 
 # POWER GRID
-set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m5 {width 0.12 spacing 0.072 pitch 2.7 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 
 # SCAN

@@ -1,0 +1,83 @@
+set build $::env(TOP_BUILD)
+set reports $build/reports
+file mkdir $reports $build/final
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+
+# CORNERS
+# The fast corner has two releases of some families, and only the first is read.
+set corners {slow fast}
+set library_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+define_corners {*}$corners
+foreach corner $corners {
+  set process [dict get {slow SS fast FF} $corner]
+  foreach flavour {LVT RVT SLVT} {
+    dict for {family date} $library_dates {
+      read_liberty -corner $corner [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${family}_${flavour}_${process}_nldm_${date}.lib*]
+    }
+  }
+  read_liberty -corner $corner $::env(TOP_ABSTRACT_DIR)/atu_partition_$corner.lib
+}
+read_db $build/route/5_route.odb
+set block [ord::get_db_block]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# SUPPLY PINS
+global_connect
+set open_pins 0
+foreach instance [$block getInsts] {
+  foreach iterm [$instance getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      puts "unconnected supply pin [$instance getName]/[[$iterm getMTerm] getName]"
+      incr open_pins
+    }
+  }
+}
+if {$open_pins} {
+  error "$open_pins supply pins unconnected"
+}
+
+# DATABASE, DEF AND NETLIST
+# Taps and fill have no function, so the netlist leaves them out.
+write_db $build/final/6_final.odb
+write_def $build/final/6_final.def
+set physical {}
+foreach instance [$block getInsts] {
+  set master [$instance getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    dict set physical [$master getName] 1
+  }
+}
+write_verilog -remove_cells [dict keys $physical] $build/final/6_final.v
+
+# PARASITICS
+# The kit has one set of extraction rules, so one SPEF serves both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/final/6_final.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/final/6_final.spef
+}
+
+# TIMING
+proc report_corners {channel} {
+  puts $channel [format "%-8s %14s %14s %14s %14s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+  foreach corner $::corners {
+    set scene [sta::find_scene $corner]
+    set figures {}
+    foreach side {max min} {
+      lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+    }
+    puts $channel [format "%-8s %11.1f ps %11.1f ps %11.1f ps %11.1f ps" $corner {*}$figures]
+  }
+}
+
+set ::clock_tree_built 1
+read_sdc flow/constraints/atu_func.sdc
+set_propagated_clock [all_clocks]
+write_sdc -no_timestamp $build/final/6_final.sdc
+set report [open $reports/final_timing.txt w]
+puts $report "Final atu, extracted, func constraints"
+report_corners $report
+
+close $report
