@@ -80,7 +80,7 @@ begin
   endif;
 end;
 
--- HELPERS
+-- FUNCTIONS
 
 function other(m: macro_t): macro_t;
 begin
