@@ -231,7 +231,10 @@ checkerboard, the first at (25, 25) um. M9 (vertical) and M8 (horizontal)
 straps run under the bump columns and rows, and M7 straps join them to the
 partitions' M6 straps, which are the partitions' supply pins. Partitions use M1
 and M2 rails with M5 and M6 straps, and the M5 straps cross the macros' M4
-supply bars.
+supply bars. The M5 straps stand 2.7 um apart, so that no cell is more than
+1.35 um of rail from a strap. At 5.4 um the clock buffers at the macro
+channels' mouths dropped 0.98% at the workload's power, over the partition's
+share.
 
 Static drop scales with current. The limit is 3% at 1.25 times the worse
 power-virus load, which is 2.4% at the load's own power. We give 0.6% to the
