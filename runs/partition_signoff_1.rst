@@ -65,13 +65,16 @@ Causes
   0.4%. Each of those leaves clocks only channel flops, but its dummy load was
   counted as a load outside the channel, so the leaf never joined the channel's
   group, and legalization pushed it out of the fence to the nearest free row.
-* ``gatesim`` fails the same way on the synthesized netlist, so the memory
-  BIST fault test is a matter for the RTL and its testbench, not the layout.
+* ``gatesim`` failed the same way on the synthesized netlist as on the final
+  one. The fault test's instance path did not match the flattened netlists'
+  names, so no fault was injected.
 * ``record`` wants a row of ``runs/signoff.csv`` from a run with ``--record``.
 
-Fix
----
+Fixes
+-----
 
-The channel groups now pass over dummy loads when they judge a new cell's
-loads, and put each dummy load in its driver's group. The result is in the
-second clock tree record.
+The first and third are not layout faults. The sign-off configuration now
+holds ``scan_en`` at 0 in an ``[[inserted]]`` entry, and the macro model takes
+the fault path in parts. For the drop, the channel groups now pass over dummy
+loads when they judge a new cell's loads, and put each dummy load in its
+driver's group. The result is in the second clock tree record.

@@ -6,6 +6,66 @@ source flow/partition/load.tcl
 source flow/partition/report.tcl
 set_propagated_clock [all_clocks]
 
+# SETUP BY VT SWAP
+# Routing can leave a few picoseconds of setup short of the global route's estimate. Every logic cell on a path
+# under the margin is swapped to SLVT. A cell's Vt flavours share their layout except for the implant layers, so
+# no wire moves and the routed database stays clean. The routing stage's SPEF stands, because extraction here
+# would drop the router's patches before the database is written.
+foreach corner $corners {
+  read_spef -corner $corner $build/route/5_route.spef
+}
+read_constraints $sdc
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+
+set swapped 0
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach path_end [find_timing_paths -path_delay max -slack_max $final_setup_margin -group_path_count 1000 \
+      -endpoint_path_count 1] {
+    set data_path 0
+    foreach pin [lreverse [[$path_end path] pins]] {
+      if {[get_property $pin is_register_clock]} {
+        set data_path 1
+        continue
+      }
+      if {!$data_path || ![$pin is_driver] || [$pin is_top_level_port]} {
+        continue
+      }
+      set master [[ord::get_db] findMaster [get_name [[$pin instance] cell]]]
+      if {[$master isSequential] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> stem]} {
+        continue
+      }
+      if {[[ord::get_db] findMaster ${stem}SL] ne "NULL"} {
+        replace_cell [$pin instance] ${stem}SL
+        incr swapped
+        set changed 1
+      }
+    }
+  }
+}
+
+# A pin left just over its slew limit gets a faster driver in the same way.
+tee -quiet -variable slew_checks {report_check_types -max_slew -violators}
+foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $slew_checks] {
+  foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"] {
+    set master_name [get_name [[$driver instance] cell]]
+    if {[regexp {^(.*_ASAP7_75t_)(L|R)$} $master_name -> stem]} {
+      replace_cell [$driver instance] ${stem}SL
+      incr swapped
+    }
+  }
+}
+if {[sta::max_slew_violation_count]} {
+  report_check_types -max_slew -violators
+  error "slew limits still broken after the Vt swap"
+}
+set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "%d cells swapped to SLVT, hold WNS %.1f ps before and %.1f ps after" $swapped $hold_before $hold_after]
+if {$hold_after < 0 && $hold_after < $hold_before} {
+  error "the Vt swap broke hold"
+}
+
 # DATABASE, DEF AND NETLIST
 # Taps and fill have no function, so the netlist leaves them out.
 global_connect

@@ -45,4 +45,5 @@ set hold_cells HB*xp67_ASAP7_75t_*
 
 # ROUTING
 set global_route_adjustment 0.25
+set final_setup_margin 5         ;# ps, for the Vt swap on the routed database
 set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}   ;# in each Vt, to match the implants

@@ -26,7 +26,7 @@ at commit 37c05ca; the other figures name their run in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, partition | 1.25 ns, slack >= 0 | +9.9 ps (routed, sign-off); -0.7 ps on 2 endpoints after the IR grid fix | `partition-signoff-1`, `-2` |
+| Core clock, setup at SS, partition | 1.25 ns, slack >= 0 | +12.4 ps (sign-off, after the grid fix and an SLVT swap of up to 18 cells on the routed database) | `runs/partition_final_1.rst` |
 | Hold at SS and FF, partition | >= 0 | +3.5 ps at FF (sign-off, all modes); +3.8 ps after the grid fix | `partition-signoff-1`, `-2` |
 | Core clock, top | 1.25 ns | +87.6 ps setup at SS, +0.7 ps hold at FF, clock tree with placement parasitics; not routed | `runs/top_cts_2.rst` |
 | Throughput, FP32-add power virus | >= 8 lane-atomics a cycle | 8.000 | bench `workload` |
@@ -68,8 +68,9 @@ Closed:
 
 Open (each in `signoff/pending`):
 
-- Partition: 0.7 ps of setup on two endpoints after the IR grid fix, for an
-  ECO; no run recorded in `runs/signoff.csv` yet.
+- Partition: every check that sign-off judges passed in its last run
+  (`runs/partition_final_1.rst`), but no run with `--record` has been made, so
+  `record` is open and the partition is not signed off.
 - Top: detailed routing (stopped on the `clk` pin), GDS, its whole sign-off
   run, top IR drop, clock skew (232 ps against 100 ps), flat timing across the
   hierarchy, and a scan shift simulation through its 16 chains.
