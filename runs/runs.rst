@@ -89,6 +89,16 @@ placement, the routability estimate's global route). Area is the die.
      - 0
      - 0
      - 127.008 x 92.61 = 11,762
+   * - ``partition-final-1``
+     - atu_partition, N = 2, M5 straps at 2.7 um
+     - fd5ba1e
+     - whole sign-off run
+     - +12.4
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 127.008 x 92.61 = 11,762
 
 Records:
 
@@ -99,6 +109,9 @@ Records:
   clock tree and routing, at N = 4
 - ``partition_signoff_1.rst``: the first whole sign-off run of the routed
   partition, at N = 2
+- ``partition_cts_2.rst``, ``partition_final_1.rst``: channel clock leaves kept
+  in their fences, and the SLVT swap on the routed database; the last whole
+  sign-off run of the partition
 - ``partition_signoff_2.rst``: IR drop before and after denser M5 straps, with
   maps of both virus loads in ``images/``
 - ``top_cts_1.rst``, ``top_cts_2.rst``, ``top_route_1.rst``: the top's clock
