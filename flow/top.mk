@@ -46,7 +46,8 @@ top-place: $(TOP_BUILD)/place.odb
 TOP_VIEWS ?=
 TOP_PARTITION_GDS ?= build/atu_partition/final/6_final.gds
 ifneq ($(TOP_VIEWS),)
-TOP_VIEW_FILES = $(addprefix $(TOP_VIEWS)/,atu_partition.lef $(foreach corner,slow typical fast,atu_partition_$(corner).lib))
+TOP_VIEW_FILES = $(addprefix $(TOP_VIEWS)/,atu_partition.lef $(foreach corner,slow typical fast,atu_partition_$(corner).lib \
+	atu_partition_$(corner)_latency.txt))
 
 $(TOP_BUILD)/stamps/views: top-force
 	scripts/stamp.sh $@ $(TOP_VIEW_FILES) $(TOP_PARTITION_GDS)
@@ -132,8 +133,11 @@ $(TOP_BUILD)/stamps/scan: $(TOP_BUILD)/place.odb top-force
 $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/stamps/scan
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/scan.log flow/top/scan.tcl
 
-$(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/scan.odb top-force
-	scripts/stamp.sh $@ $< flow/top/cts.tcl $(TOP_SDC) $(TOP_ABSTRACT)
+# The tree balances the top's registers against the partitions' own clock latency, which comes with the views.
+TOP_LATENCY = $(foreach corner,slow fast,$(TOP_ABSTRACT_DIR)/atu_partition_$(corner)_latency.txt)
+
+$(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/scan.odb $(TOP_LATENCY) top-force
+	scripts/stamp.sh $@ $< flow/top/cts.tcl $(TOP_SDC) $(TOP_ABSTRACT) $(TOP_LATENCY)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/stamps/cts
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/cts.log flow/top/cts.tcl

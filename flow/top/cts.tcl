@@ -26,13 +26,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 
-# TRUNK
-# The clock enters at the southwest corner and reaches the core clock mux at the spine's west end over the
-# repeaters of placement. From the mux a trunk of large buffers runs along the spine's centre line to the die
-# centre, where the tree starts, so that the east and west halves see the same distance.
-set trunk_buffer BUFx24_ASAP7_75t_L
-set trunk_step 60.0              ;# um between trunk buffers
-
+# PLACEMENT BUFFERS ON THE CLOCKS
+# Placement repairs the clock nets as long wires while the clocks are ideal. The tree replaces those buffers.
 proc mux_output {block prefix} {
   foreach instance [$block getInsts] {
     if {[string match ${prefix}/* [$instance getName]] && [string match AO21* [[$instance getMaster] getName]]} {
@@ -42,85 +37,274 @@ proc mux_output {block prefix} {
   error "no clock mux below $prefix"
 }
 
+proc clock_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set instance [$iterm getInst]
+    if {[string match BUF* [[$instance getMaster] getName]]} {
+      lappend found [$instance getName] {*}[clock_buffers [[$instance getFirstOutput] getNet]]
+    }
+  }
+  return $found
+}
+
+set placement_buffers {}
+foreach prefix {u_core_clock_mux u_apb_clock_mux} {
+  lappend placement_buffers {*}[clock_buffers [[mux_output $block $prefix] getNet]]
+}
+if {[llength $placement_buffers]} {
+  remove_buffers {*}$placement_buffers
+}
+puts "clock nets: [llength $placement_buffers] placement buffers removed"
+
+# TRUNK
+# The clock enters at the southwest corner and reaches the core clock mux at the spine's west end. From the mux a
+# trunk of large buffers runs along the spine's centre line to the centre of the partitions' clock pins, where
+# the partition tree and the register tree start, so that the east and west halves see the same distance.
+set trunk_buffer BUFx24_ASAP7_75t_L
+set trunk_step 100.0             ;# um between trunk buffers, where wire and buffer delay are about equal
+
 set mux_pin [mux_output $block u_core_clock_mux]
 set core_clock [$mux_pin getNet]
 set apb_clock [[mux_output $block u_apb_clock_mux] getNet]
 lassign [$mux_pin getAvgXY] found mux_x mux_y
-set die [$block getDieArea]
-set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+
+set partitions [lsort -dictionary [lmap instance [$block getInsts] {
+  if {![[$instance getMaster] isBlock]} continue
+  $instance getName
+}]]
+set pin_xs {}
+set pin_ys {}
+foreach name $partitions {
+  lassign [[[$block findInst $name] findITerm clk] getAvgXY] found x y
+  lappend pin_xs $x
+  lappend pin_ys $y
+}
+set centre_x [expr {round(([tcl::mathfunc::min {*}$pin_xs] + [tcl::mathfunc::max {*}$pin_xs]) / 2.0)}]
+set centre_y [expr {round(([tcl::mathfunc::min {*}$pin_ys] + [tcl::mathfunc::max {*}$pin_ys]) / 2.0)}]
 set trunk_length [expr {double($centre_x - $mux_x) / $dbu}]
 set trunk_count [expr {max(1, int(ceil($trunk_length / $trunk_step)))}]
+
+proc clock_buffer {block master_name name input x y} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
 
 set sinks [lmap iterm [$core_clock getITerms] {
   if {![$iterm isInputSignal]} continue
   set iterm
 }]
-set trunk_master [$db findMaster $trunk_buffer]
+set trunk_nets {}
 set previous $core_clock
 for {set i 1} {$i <= $trunk_count} {incr i} {
-  set buffer [odb::dbInst_create $block $trunk_master clock_trunk_$i]
-  set net [odb::dbNet_create $block clock_trunk_$i]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation [expr {$mux_x + $i * ($centre_x - $mux_x) / $trunk_count}] $mux_y
-  $buffer setPlacementStatus PLACED
-  set previous $net
-}
-foreach iterm $sinks {
-  $iterm disconnect
-  $iterm connect $previous
+  set x [expr {$mux_x + $i * double($centre_x - $mux_x) / $trunk_count}]
+  set previous [clock_buffer $block $trunk_buffer clock_trunk_$i $previous $x $centre_y]
+  lappend trunk_nets $previous
 }
 set trunk_tap $previous
-puts [format "clock trunk: %d buffers over %.1f um to the die centre" $trunk_count $trunk_length]
+puts [format "clock trunk: %d buffers over %.1f um to (%.1f, %.1f) um" $trunk_count $trunk_length \
+  [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]
 
-# The trunk buffers are legalized ahead of the tree, so that its root sits where it stays.
+# CLOCK GATES
+# Each clock gate takes its clock from the nearest trunk stage, ahead of the register tree, so that its own tree
+# can later be delayed to match the ungated registers. A buffer of its own at that stage drives the gates, which
+# keeps their wires off the trunk.
+set gates {}
+set register_sinks {}
+set gate_pins [dict create]
+foreach iterm $sinks {
+  set instance [$iterm getInst]
+  $iterm disconnect
+  if {[[$instance getMaster] isBlock]} continue
+  if {![string match ICG* [[$instance getMaster] getName]]} {
+    lappend register_sinks $iterm
+    continue
+  }
+  lassign [$iterm getAvgXY] found gate_x gate_y
+  set nearest 0
+  set nearest_distance Inf
+  foreach net $trunk_nets {
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest [lsearch $trunk_nets $net]
+      set nearest_distance $distance
+    }
+  }
+  dict lappend gate_pins $nearest $iterm
+  lappend gates $instance
+}
+dict for {stage pins} $gate_pins {
+  set trunk_net [lindex $trunk_nets $stage]
+  lassign [[[$trunk_net getFirstOutput] getInst] getLocation] x y
+  set gate_net [clock_buffer $block BUFx12_ASAP7_75t_L clock_gates_[expr {$stage + 1}] $trunk_net $x $y]
+  foreach iterm $pins {
+    $iterm connect $gate_net
+  }
+}
+
+# REGISTER ROOT
+# The core clock mux now drives the first trunk buffer alone, and the ungated registers hang on a root of their
+# own at the trunk tap.
+set register_root [clock_buffer $block $trunk_buffer clock_registers $trunk_tap $centre_x $centre_y]
+foreach iterm $register_sinks {
+  $iterm connect $register_root
+}
+
+# PARTITION TREE
+# An H-tree from the trunk tap reaches the eight partition clock pins over equal wires. Its root drives the west
+# and east halves, each half's buffer its two columns, and each column's buffer the south and north partition
+# pins, which face each other across the spine. The root's long wires to the halves get a repeater half way.
+set partition_root [clock_buffer $block $trunk_buffer clock_partitions $trunk_tap $centre_x $centre_y]
+set columns [lsort -integer -unique $pin_xs]
+if {[llength $columns] != 4} {
+  error "expected four partition columns, found [llength $columns]"
+}
+foreach half {west east} half_columns [list [lrange $columns 0 1] [lrange $columns 2 3]] {
+  set half_x [expr {([lindex $half_columns 0] + [lindex $half_columns 1]) / 2.0}]
+  set repeater [clock_buffer $block $trunk_buffer clock_partitions_${half}_repeater $partition_root \
+    [expr {($centre_x + $half_x) / 2.0}] $centre_y]
+  set half_net [clock_buffer $block $trunk_buffer clock_partitions_$half $repeater $half_x $centre_y]
+  foreach column_x $half_columns {
+    set column [lsearch $columns $column_x]
+    set column_net [clock_buffer $block BUFx16f_ASAP7_75t_L clock_partitions_column_$column $half_net \
+      $column_x $centre_y]
+    foreach name $partitions pin_x $pin_xs {
+      if {$pin_x == $column_x} {
+        [[$block findInst $name] findITerm clk] connect $column_net
+      }
+    }
+  }
+}
+
+# Tree buffers are legalized ahead of the register tree, so that its roots sit where they stay.
 detailed_placement
 foreach instance [$block getInsts] {
-  if {[string match clock_trunk_* [$instance getName]]} {
+  if {[regexp {^clock_(trunk|partitions|gates|registers)} [$instance getName]]} {
     $instance setPlacementStatus FIRM
   }
 }
 
-# CLOCK TREE
-# With a list of nets the trunk is not buffered again. Nets behind the clock gates get a tree only if named, so
-# every gate's output is listed with the tap and the APB clock.
-set tree_nets [list [$trunk_tap getName] [$apb_clock getName]]
-foreach instance [$block getInsts] {
-  if {[string match ICG* [[$instance getMaster] getName]]} {
-    lappend tree_nets [[[$instance findITerm GCLK] getNet] getName]
-  }
+# REGISTER TREE
+# With a list of nets the trunk and the partition tree are not buffered again. Nets behind the clock gates get a
+# tree only if named, so every gate's output is listed with the register root and the APB clock.
+set tree_nets [list [$register_root getName] [$apb_clock getName]]
+foreach gate $gates {
+  lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
 }
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
+detailed_placement
 
-# PARTITION CLOCK PINS
-# The macro branch reaches the outer partitions over 150 um of unbuffered wire, 300 ps of slew at the slow
-# corner. repair_clock_nets would buffer every leaf as well and add 50 ps of skew, so only these wires get
-# repeaters, evenly spaced from the driver to the pin.
-set repeater_step 40.0           ;# um
-foreach instance [$block getInsts] {
-  if {![[$instance getMaster] isBlock]} continue
-  set pin [$instance findITerm clk]
-  set driver [[$pin getNet] getFirstOutput]
-  lassign [$driver getAvgXY] found driver_x driver_y
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set length [expr {double(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / $dbu}]
-  set repeaters [expr {int(ceil($length / $repeater_step)) - 1}]
-  set load [get_pins [$instance getName]/clk]
-  for {set i $repeaters} {$i >= 1} {incr i -1} {
-    set fraction [expr {double($i) / ($repeaters + 1)}]
-    set x [expr {($driver_x + $fraction * ($pin_x - $driver_x)) / double($dbu)}]
-    set y [expr {($driver_y + $fraction * ($pin_y - $driver_y)) / double($dbu)}]
-    set name [$instance getName]_clock_repeater_$i
-    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets -of_objects $load] -load_pins $load \
-      -location [list $x $y] -buffer_name $name -net_name ${name}_net
-    set load [get_pins $name/A]
+# BALANCE
+# The gated trees, the ungated registers and the partitions' registers end at different depths. Each group's
+# mean late arrival at the slow corner is brought to the latest group's by delay buffers at the group's root,
+# where they move its whole tree. A partition's registers count from its clock pin plus the latency that comes
+# with its view.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+read_sdc flow/constraints/atu_func.sdc
+set delay_cell BUFx2_ASAP7_75t_L
+
+proc partition_latency {corner} {
+  set file [open $::env(TOP_ABSTRACT_DIR)/atu_partition_${corner}_latency.txt]
+  set text [read $file]
+  close $file
+  if {![regexp {late_mean_ps ([0-9.]+)} $text -> latency]} {
+    error "no late mean latency in the $corner view"
   }
-  puts [format "%s: %d repeaters over %.1f um" [$instance getName] $repeaters $length]
+  return $latency
+}
+
+proc tree_sinks {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set instance [$iterm getInst]
+    set master_name [[$instance getMaster] getName]
+    if {[string match BUF* $master_name]} {
+      # The tree builder's dummy loads are buffers with no output net.
+      set output [[$instance getFirstOutput] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[tree_sinks $output]
+      }
+    } elseif {![string match ICG* $master_name]} {
+      lappend found "[$instance getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $found
+}
+
+set groups [dict create registers [list clock_registers/A [tree_sinks $register_root] 0.0]]
+foreach gate $gates {
+  set name [$gate getName]
+  dict set groups $name [list $name/CLK [tree_sinks [[$gate findITerm GCLK] getNet]] 0.0]
+}
+dict set groups partitions [list clock_partitions/A [lmap name $partitions {set name "$name/clk"}] \
+  [partition_latency slow]]
+
+proc group_arrival {group} {
+  lassign $group root sinks offset
+  set total 0.0
+  foreach pin $sinks {
+    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $sinks] + $offset}]
+}
+
+# The target is the latest group's arrival before any delay is added. The first round takes a delay buffer as
+# 20 ps, the later ones use each group's own measured delay per buffer and round to the nearest count, so a group
+# ends within half a buffer of the target.
+set delay_step 20.0              ;# ps, first guess
+estimate_parasitics -placement
+set arrivals [dict map {name group} $groups {group_arrival $group}]
+set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+set steps [dict map {name arrival} $arrivals {set delay_step}]
+set inserted 0
+for {set round 1} {$round <= 6} {incr round} {
+  set added [dict create]
+  dict for {name arrival} $arrivals {
+    set step [dict get $steps $name]
+    set count [expr {$round == 1 ? int(($target - $arrival) / $step) : round(($target - $arrival) / $step)}]
+    if {$count <= 0} continue
+    set root [get_pins [lindex [dict get $groups $name] 0]]
+    lassign [[sta::sta_to_db_pin $root] getAvgXY] found x y
+    puts [format "balance round %d: %s %.1f ps early, %d delay buffers" $round $name [expr {$target - $arrival}] $count]
+    for {set i 0} {$i < $count} {incr i} {
+      incr inserted
+      insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $root] -load_pins $root \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clock_balance_$inserted -net_name clock_balance_$inserted
+    }
+    dict set added $name $count
+  }
+  if {![dict size $added]} break
+  estimate_parasitics -placement
+  dict for {name count} $added {
+    set arrival [group_arrival [dict get $groups $name]]
+    set gained [expr {$arrival - [dict get $arrivals $name]}]
+    if {$gained > 1.0} {
+      dict set steps $name [expr {$gained / $count}]
+    }
+    dict set arrivals $name $arrival
+  }
 }
 detailed_placement
+estimate_parasitics -placement
+set report [open $reports/cts_balance.txt w]
+puts $report [format "%d delay buffers, group mean late arrival at the slow corner (ps):" $inserted]
+dict for {name group} $groups {
+  puts $report [format "  %-44s %4d sinks %8.1f" $name [llength [lindex $group 1]] [group_arrival $group]]
+}
+close $report
 
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean clock arrival once the tree is built. scan_en is freed, so that the shift

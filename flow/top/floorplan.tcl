@@ -163,9 +163,22 @@ foreach name $partitions {
 }
 
 # PINS
-# A pin is one wire wide and reaches 0.4 um into the die, enough for the minimum area.
+# A pin is one wire wide and reaches 0.4 um into the die, enough for the minimum area. Its centre is moved to
+# the nearest track of its layer, because the router cannot reach a pin that no track crosses (DRT-0255 on clk).
 proc place_edge_pin {name layer edge position} {
-  set width [ord::dbu_to_microns [[[[ord::get_db] getTech] findLayer $layer] getWidth]]
+  set block [ord::get_db_block]
+  set tech_layer [[[ord::get_db] getTech] findLayer $layer]
+  set width [ord::dbu_to_microns [$tech_layer getWidth]]
+  set grid [$block findTrackGrid $tech_layer]
+  set tracks [expr {$edge eq "west" ? [$grid getGridY] : [$grid getGridX]}]
+  set target [ord::microns_to_dbu $position]
+  set nearest [lindex $tracks 0]
+  foreach track $tracks {
+    if {abs($track - $target) < abs($nearest - $target)} {
+      set nearest $track
+    }
+  }
+  set position [ord::dbu_to_microns $nearest]
   if {$edge eq "west"} {
     place_pin -pin_name $name -layer $layer -location [list 0.2 $position] -pin_size [list 0.4 $width]
   } else {
@@ -215,11 +228,11 @@ foreach name $south_names {
 }
 
 # The core reset belongs to the request link. The clock enters at the southwest corner, in the west gap, so
-# that its trunk runs straight up to the spine. scan_clk sits beside it, because both meet at the core clock
-# mux, the root of the core tree.
+# that its trunk runs straight up to the spine. scan_clk sits ten tracks east of it, because both meet at the
+# core clock mux, the root of the core tree, and the clock's wide root wire needs the room.
 place_edge_pin rst_n M4 west [expr {$spine_bottom + $row_halo / 2}]
 place_edge_pin clk M7 south [expr {$west_gap / 2}]
-place_edge_pin scan_clk M7 south [expr {$west_gap / 2 + $south_step}]
+place_edge_pin scan_clk M7 south [expr {$west_gap / 2 + 10 * $m7_pitch}]
 
 set unplaced [lmap port [$block getBTerms] {
   if {[$port getFirstPinPlacementStatus] ne "NONE"} continue

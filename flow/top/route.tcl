@@ -44,6 +44,27 @@ proc report_corners {channel} {
 }
 set report [open $reports/route_timing.txt w]
 
+# CLOCK PIN SLEW
+# The lockup latches at the partitions' scan inputs end long leaf wires of the register tree. A clock pin over
+# 50 ps of slew at the slow corner gets a buffer of its own beside it, ahead of routing.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set slow_pins {}
+foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+  if {[get_property $pin slew_max] > 50.0} {
+    lappend slow_pins $pin
+  }
+}
+foreach pin $slow_pins {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  set name [string map {/ _} [get_full_name $pin]]_clock_buffer
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
+}
+puts "clock pins over 50 ps of slew: [llength $slow_pins], each given a buffer"
+detailed_placement
+source $::env(PLATFORM_DIR)/setRC.tcl
+
 # GLOBAL ROUTE
 # Signals stop at M7 and the grid takes M8 and M9. The partitions are routed to M6, so the top crosses them on M7.
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -85,7 +85,7 @@ The test command, which CI runs on every landing, is
     make ci
 
 It runs the model self-tests, the sign-off command's function checks
-(`signoff run signoff/atu.toml --only lock,design,bench,mutants`), the
+(`signoff run signoff/atu.toml --only lock,design,bench,coverage,mutants`), the
 partition flow through placement with the sign-off early run on its database,
 the floorplan check, and the top's synthesis with its early run. It ends with a
 line `N passed, M failed`.
