@@ -99,6 +99,16 @@ placement, the routability estimate's global route). Area is the die.
      - 0
      - 0
      - 127.008 x 92.61 = 11,762
+   * - ``partition-final-2``
+     - atu_partition, N = 2, rebuilt from a clean folder
+     - cd53ec9 scripts, signed off at ab9f967
+     - whole sign-off run, SIGNOFF PASS
+     - +6.1
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 127.008 x 92.61 = 11,762
 
 Records:
 
@@ -116,5 +126,7 @@ Records:
   maps of both virus loads in ``images/``
 - ``top_cts_1.rst``, ``top_cts_2.rst``, ``top_route_1.rst``: the top's clock
   tree and routing trials
+- ``partition_final_2.rst``: the partition rebuilt from a clean folder, and
+  its sign-off
 
 Short report excerpts of the newest runs are in ``excerpts/``.
