@@ -95,8 +95,9 @@ First review
        tracks.
      - medium
      - Partition origins and widths are multiples of 0.432 um in x.
-     - top floorplan check in CI; top global route (open: the top is placed,
-       not routed)
+     - top floorplan check in CI; ``top-route-2``: global route without
+       overflow, and the router's pin access found an access point on every
+       partition pin (18,046) and every cell pin
 
 Second review
 -------------

@@ -215,13 +215,33 @@ channels the die is 578.88 x 289.44 um, a 2:1 rectangle.
 Clock
 ~~~~~
 
-The trunk runs from the southwest corner up the west edge gap and along the
-spine to the die centre, and a balanced tree reaches the eight partition clock
-pins and the top's registers. The longest path is about 640 um of trunk. At
-about 50 ps per 100 um on M6 and M7 that is 320 ps, and a partition's own tree
-adds about 200 ps, against the 595 ps insertion limit. SRAM clock pins are
-disconnected before clock tree synthesis and joined to the register tree after
-it.
+The clock pin sits at the southwest corner, and its net runs up the west gap
+to the core clock mux at the spine's west end. From the mux a trunk of BUFx24
+buffers, one every 100 um or less, runs along the spine's centre line to the
+centre of the eight partition clock pins. Two branches start at that tap:
+
+- An H-tree to the partition clock pins. Its root drives a buffer for each
+  half (with a repeater half way), each half's buffer a buffer for each column,
+  and each column's buffer the south and north partitions, whose clock pins face
+  each other across the spine. Every pin sees the same wire length.
+- The register root, from which the tree builder makes the tree of the top's
+  ungated registers and lockup latches.
+
+The five clock gates take their clock from the nearest trunk stage through a
+buffer of their own, and the tree builder makes each gated tree. After the tree
+is built, the ungated registers, each gated tree and the partitions are
+balanced. A partition's registers count from its clock pin plus the latency that
+comes with its views (the mean late arrival at its registers, written with each
+corner's Liberty). Each group's mean late arrival at the slow corner is brought
+to the latest group's by BUFx2 delay buffers at the group's root.
+
+The longest path is about 640 um of trunk and tree. At about 50 ps per 100 um
+of buffered wire that is 320 ps, and a partition's own tree adds about 180 ps,
+against the 595 ps insertion limit. The top's register tree is deeper than a
+partition's, so in practice the slow-corner insertion is set by the register
+tree and the trunk (see the run records). SRAM clock pins are disconnected
+before clock tree synthesis in the partition and joined to its register tree
+after it.
 
 Power
 -----
@@ -248,6 +268,17 @@ holds at the workload's power. The two virus loads are:
 
 The southwest partitions are the expected hot spot, beside the clock trunk's
 buffers.
+
+The top's database holds only the partition's abstract, so the top's own IR
+check cannot see a partition's cells or its grid below M6. Each partition
+instance is taken at the partition's total power for the load, spread evenly
+along its M6 straps in loads 2.7 um apart, where the partition's M5 straps take
+the current down. The M6 straps count as wires of the top's grid, and the drop
+below them belongs to the partition's share. For the workload the partition's
+power is the sum of its sign-off power table, and for March C- the sum of the
+table that the partition's own check writes, with its four macros at 3 mW each.
+Because the spread is even, a hot spot inside a partition, such as its macros
+during March C-, does not show at the top.
 
 Timing
 ------

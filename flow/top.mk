@@ -142,12 +142,20 @@ $(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/scan.odb $(TOP_LATENCY) top-force
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/stamps/cts
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/cts.log flow/top/cts.tcl
 
+# Global routing and its repair end on a database of their own, so that detailed routing can start again
+# from it.
 $(TOP_BUILD)/stamps/route: $(TOP_BUILD)/cts.odb top-force
-	scripts/stamp.sh $@ $< flow/top/route.tcl
+	scripts/stamp.sh $@ $< flow/top/route.tcl flow/top/route_setup.tcl
 
-$(TOP_BUILD)/route/5_route.odb: $(TOP_BUILD)/stamps/route
+$(TOP_BUILD)/route/5_1_global.odb: $(TOP_BUILD)/stamps/route
 	mkdir -p $(@D)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/route.log flow/top/route.tcl
+
+$(TOP_BUILD)/stamps/detail_route: $(TOP_BUILD)/route/5_1_global.odb top-force
+	scripts/stamp.sh $@ $< flow/top/detail_route.tcl flow/top/route_setup.tcl
+
+$(TOP_BUILD)/route/5_route.odb: $(TOP_BUILD)/stamps/detail_route
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/detail_route.log flow/top/detail_route.tcl
 
 $(TOP_BUILD)/stamps/final: $(TOP_BUILD)/route/5_route.odb top-force
 	scripts/stamp.sh $@ $< flow/top/final.tcl

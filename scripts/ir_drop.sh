@@ -2,13 +2,16 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-usage="usage: $0 [--self-test] [--level NAME] [--limit PCT] [--workload-power TSV] [--work DIR] [ODB]"
+usage="usage: $0 [--self-test] [--level NAME] [--limit PCT] [--workload-power TSV] [--partition-power TSV]
+  [--partition-mbist-power TSV] [--work DIR] [ODB]"
 bad_input=tests/cases/ir_drop_missing_pin.tcl
 self_test=0
 level=atu_partition
 limit_pct=0.75
 odb=
 workload_power=
+partition_power=
+partition_mbist_power=
 work=
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -16,6 +19,8 @@ while [ $# -gt 0 ]; do
     --level) level=${2:?$usage}; shift ;;
     --limit) limit_pct=${2:?$usage}; shift ;;
     --workload-power) workload_power=${2:?$usage}; shift ;;
+    --partition-power) partition_power=${2:?$usage}; shift ;;
+    --partition-mbist-power) partition_mbist_power=${2:?$usage}; shift ;;
     --work) work=${2:?$usage}; shift ;;
     -*) echo "$usage" >&2; exit 2 ;;
     *) odb=$1 ;;
@@ -43,6 +48,21 @@ for file in "$odb" "$stem.spef" "$stem.sdc" "$workload_power" scripts/ir_drop.tc
   [ -f "$file" ] || fail "$file missing"
 done
 [ "$workload_power" -nt "$odb" ] || fail "$workload_power is older than $odb, run sign-off on it first"
+
+# PARTITION POWER AT THE TOP
+# Each partition instance is taken at the partition's own power for the load: the sum of its sign-off table for
+# the workload, and of the March C- table that its own IR run writes.
+if [ "$level" = atu ]; then
+  partition_odb=build/atu_partition/final/6_final.odb
+  partition_power=${partition_power:-build/signoff/atu_partition/power/instances.tsv}
+  partition_mbist_power=${partition_mbist_power:-build/ir/atu_partition/mbist_power.tsv}
+  for file in "$partition_odb" "$partition_power" "$partition_mbist_power"; do
+    [ -f "$file" ] || fail "$file missing"
+  done
+  [ "$partition_power" -nt "$partition_odb" ] || fail "$partition_power is older than $partition_odb"
+  [ "$partition_mbist_power" -nt "$partition_odb" ] \
+    || fail "$partition_mbist_power is older than $partition_odb, run make ir-partition first"
+fi
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 rm -rf "$work"
 mkdir -p "$work"
@@ -66,10 +86,17 @@ fi
 status=0
 for load in $loads; do
   table=$work/mbist_power.tsv
-  [ "$load" = mbist ] || table=$workload_power
+  block_power=
+  if [ "$load" = workload ]; then
+    table=$workload_power
+    [ "$level" != atu ] || block_power="atu_partition $partition_power"
+  elif [ "$level" = atu ]; then
+    block_power="atu_partition $partition_mbist_power"
+  fi
   mkdir -p "$work/$load"
   set +e
-  IR_ODB=$odb IR_LOAD=$load IR_POWER=$table IR_SCALE=1.25 IR_LIMIT_PCT=$limit_pct IR_OUT=$work/$load IR_EDIT=$edit \
+  IR_ODB=$odb IR_LOAD=$load IR_POWER=$table IR_BLOCK_POWER=$block_power IR_SCALE=1.25 IR_LIMIT_PCT=$limit_pct \
+    IR_OUT=$work/$load IR_EDIT=$edit \
     openroad -no_splash -no_init -threads 4 -exit scripts/ir_drop.tcl > "$work/$load/drop.log" 2>&1
   run_status=$?
   set -e
@@ -82,10 +109,13 @@ for load in $loads; do
   [ "$run_status" -eq 0 ] || status=1
 
   # MAPS
+  # The top's maps use bins of one M6 strap pair, because the partitions show only as the loads on their straps.
+  map_bin=1.08
+  [ "$level" != atu ] || map_bin=5.4
   read -r width height < <(awk '/^IR DIE /{print $3, $4}' "$work/$load/drop.log")
   for net in VDD VSS; do
     python3 scripts/ir_map.py "$work/$load/$net.csv" "$work/$load/$net.png" --net "$net" --supply 0.7 \
-      --width "$width" --height "$height" --limit "$limit_pct" || fail "no map for $load $net"
+      --width "$width" --height "$height" --limit "$limit_pct" --bin "$map_bin" || fail "no map for $load $net"
   done
 done
 

@@ -77,40 +77,153 @@ foreach net_name {VDD VSS} {
 }
 
 # LOAD
-# The session reads no Liberty, so the solver takes every instance's power from the table alone.
-set watts [dict create]
-set table [open $::env(IR_POWER) r]
-gets $table
-while {[gets $table line] >= 0} {
-  lassign [split $line \t] name cell internal switching leakage total
-  dict set watts $name $total
+# The session reads no Liberty, so the solver takes every instance's power from the tables alone.
+proc read_power_table {file_name} {
+  set watts [dict create]
+  set table [open $file_name r]
+  gets $table
+  while {[gets $table line] >= 0} {
+    lassign [split $line \t] name cell internal switching leakage total
+    dict set watts $name $total
+  }
+  close $table
+  return $watts
 }
-close $table
+
+set watts [read_power_table $::env(IR_POWER)]
+
+# A hardened block is taken at the sum of its own table, whatever the level's table gives its instance.
+set block_watts [dict create]
+if {[info exists ::env(IR_BLOCK_POWER)]} {
+  foreach {master_name table_file} $::env(IR_BLOCK_POWER) {
+    set block_table [read_power_table $table_file]
+    if {![dict size $block_table]} {
+      error "$table_file is empty"
+    }
+    dict set block_watts $master_name [tcl::mathop::+ 0.0 {*}[dict values $block_table]]
+    puts [format "IR BLOCK %s %s mw %.3f instances %d" $load $master_name \
+      [expr {[dict get $block_watts $master_name] * 1e3}] [dict size $block_table]]
+  }
+}
 
 # The table must name the instances of this database, or the power lands on the wrong cells.
 set matched 0
 set total_watts 0.0
+set macro_watts 0.0
+set spread {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
+  set master [$inst getMaster]
   if {[dict exists $watts $name]} {
+    incr matched
+  }
+  if {[dict exists $block_watts [$master getName]]} {
+    set power [expr {[dict get $block_watts [$master getName]] * $scale}]
+    lappend spread $inst $power
+  } elseif {[dict exists $watts $name]} {
     set power [expr {[dict get $watts $name] * $scale}]
     set_pdnsim_inst_power -inst [$inst getName] -power $power
-    set total_watts [expr {$total_watts + $power}]
-    incr matched
+  } else {
+    continue
+  }
+  set total_watts [expr {$total_watts + $power}]
+  if {[$master isBlock]} {
+    set macro_watts [expr {$macro_watts + $power}]
   }
 }
 set missing [expr {[dict size $watts] - $matched}]
 if {$missing || !$matched} {
   error "$missing of [dict size $watts] instances of the $load power table are not in $odb"
 }
-set macro_watts 0.0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set macro_watts [expr {$macro_watts + [dict get $watts [string map {\\ {}} [$inst getName]]] * $scale}]
-  }
-}
 puts [format "IR POWER %s total_mw %.3f macro_mw %.3f scale %.2f instances %d" \
   $load [expr {$total_watts * 1e3}] [expr {$macro_watts * 1e3}] $scale $matched]
+
+# BLOCK LOADS
+# The top's database holds only the partition's abstract, whose supply pins are its M6 straps. The straps join
+# the grid as wires, and the block's power is spread evenly along them in loads 2.7 um apart, the pitch of the
+# partition's M5 straps that take the current down. The partition's own grid below M6 has its own share of the
+# limit, so it is left out here.
+set load_pitch [expr {round(2.7 * $dbu)}]
+set load_size [expr {round(0.054 * $dbu)}]
+set db [ord::get_db]
+foreach {inst power} $spread {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is not connected"
+    }
+
+    # Straps on the pin's top layer
+    set top_level 0
+    foreach shape [$iterm getGeometries] {
+      set top_level [expr {max($top_level, [[lindex $shape 0] getRoutingLevel])}]
+    }
+    set layer [$tech findRoutingLayer $top_level]
+    set layer_name [$layer getName]
+    set wire [odb::dbSWire_create $net ROUTED]
+    set points [dict create]
+    foreach shape [$iterm getGeometries] {
+      lassign $shape shape_layer rect
+      if {$shape_layer ne $layer} {
+        continue
+      }
+      odb::dbSBox_create $wire $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] STRIPE
+      set x_centre [expr {([$rect xMin] + [$rect xMax]) / 2}]
+      set y_centre [expr {([$rect yMin] + [$rect yMax]) / 2}]
+      if {[$rect dx] >= [$rect dy]} {
+        for {set x [expr {[$rect xMin] + $load_pitch / 2}]} {$x < [$rect xMax]} {incr x $load_pitch} {
+          dict set points "$x $y_centre" 1
+        }
+      } else {
+        for {set y [expr {[$rect yMin] + $load_pitch / 2}]} {$y < [$rect yMax]} {incr y $load_pitch} {
+          dict set points "$x_centre $y" 1
+        }
+      }
+    }
+    if {![dict size $points]} {
+      error "[$inst getName] has no $layer_name strap on [$net getName]"
+    }
+    $iterm disconnect
+
+    # Load cell with both supply pins on that layer
+    # The cell is read from a LEF written here. A master made with the odb calls has no cell in the timing
+    # network, and the solver crashes on its instances.
+    set load_master [$db findMaster ir_load_$layer_name]
+    if {$load_master eq "NULL"} {
+      set lef_file $out/ir_load_$layer_name.lef
+      set lef [open $lef_file w]
+      set side [expr {double($load_size) / $dbu}]
+      puts $lef "VERSION 5.8 ;\nMACRO ir_load_$layer_name\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  SIZE $side BY $side ;"
+      foreach {pin use} {VDD POWER VSS GROUND} {
+        puts $lef "  PIN $pin\n    DIRECTION INOUT ;\n    USE $use ;\n    PORT\n      LAYER $layer_name ;"
+        puts $lef "        RECT 0 0 $side $side ;\n    END\n  END $pin"
+      }
+      puts $lef "END ir_load_$layer_name\nEND LIBRARY"
+      close $lef
+      read_lef -library $lef_file
+      set load_master [$db findMaster ir_load_$layer_name]
+    }
+
+    # Loads
+    set load_watts [expr {$power / [dict size $points]}]
+    set pin_name [[$iterm getMTerm] getName]
+    set index 0
+    foreach point [dict keys $points] {
+      lassign $point x y
+      set load_cell [odb::dbInst_create $block $load_master ir_load_[$inst getName]_${pin_name}_$index]
+      $load_cell setLocation [expr {$x - $load_size / 2}] [expr {$y - $load_size / 2}]
+      $load_cell setPlacementStatus FIRM
+      [$load_cell findITerm [expr {[$iterm getSigType] eq "POWER" ? "VDD" : "VSS"}]] connect $net
+      set_pdnsim_inst_power -inst [$load_cell getName] -power $load_watts
+      incr index
+    }
+    puts [format "IR LOADS %s %s %d on %s, %.4f mw each" [$inst getName] [$net getName] $index $layer_name \
+      [expr {$load_watts * 1e3}]]
+  }
+}
 
 # STATIC DROP
 set failed 0

@@ -23,12 +23,12 @@ sta::set_path_divider /
 read_sdc $sdc
 
 # MARCH C- ACTIVITY
-# The controller and the macro wrappers work every cycle. Their pins are taken to toggle every other cycle, and
+# The controllers and the macro wrappers work every cycle. Their pins are taken to toggle every other cycle, and
 # every other data pin is held. The clock tree runs at the clock's own rate.
 set_power_activity -global -activity 0.0
 set active_pins {}
 foreach inst [get_cells *] {
-  if {[regexp {^(u_mbist|u_sram_[0-9]+_[0-9]+)/} [string map {\\ {}} [get_full_name $inst]]]} {
+  if {[regexp {^(u_mbist|u_mbist_control|u_sram_[0-9]+_[0-9]+)/} [string map {\\ {}} [get_full_name $inst]]]} {
     lappend active_pins {*}[get_pins -of_objects $inst]
   }
 }
@@ -39,12 +39,14 @@ set_power_activity -pins $active_pins -activity 0.5 -duty 0.5
 puts "IR ACTIVE PINS [llength $active_pins]"
 
 # TABLE
-# Each macro is taken at 3 mW, the specification's figure for an access every cycle, whatever its Liberty says.
+# Each SRAM macro is taken at 3 mW, the specification's figure for an access every cycle, whatever its Liberty
+# says. A partition instance at the top gets its power from the partition's own table later.
 set macro_watts 3.0e-3
 set macro_cells {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macro_cells [[$inst getMaster] getName]
+  set master [$inst getMaster]
+  if {[$master isBlock] && [string match fakeram* [$master getName]]} {
+    lappend macro_cells [$master getName]
   }
 }
 set table [open $table_file w]

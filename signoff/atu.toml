@@ -2,10 +2,14 @@ include = "signoff/atu.limits.toml"
 design = "design.json"
 patience = 4
 
+# The top's build folder, which a trial layout in another folder can replace (-D top_build=...).
+[vars]
+top_build = "build/atu"
+
 [files]
-synth = "build/atu/synth/1_synth.v"
-odb = "build/atu/final/6_final.odb"
-gds = "build/atu/final/6_final.gds"
+synth = "$top_build/synth/1_synth.v"
+odb = "$top_build/final/6_final.odb"
+gds = "$top_build/final/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -13,9 +17,9 @@ model = ["tb/fakeram_256x64.sv"]
 
 [[macro]]
 name = "atu_partition"
-lef = "build/atu/abstract/atu_partition.lef"
+lef = "$top_build/abstract/atu_partition.lef"
 gds = "build/atu_partition/final/6_final.gds"
-lib = { slow = "build/atu/abstract/atu_partition_slow.lib", fast = "build/atu/abstract/atu_partition_fast.lib", typical = "build/atu/abstract/atu_partition_typical.lib" }
+lib = { slow = "$top_build/abstract/atu_partition_slow.lib", fast = "$top_build/abstract/atu_partition_fast.lib", typical = "$top_build/abstract/atu_partition_typical.lib" }
 
 [[mode]]
 name = "func"

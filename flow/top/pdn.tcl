@@ -49,17 +49,20 @@ add_pdn_stripe -layer M6 -width 0.288 -spacing 0.096 -pitch $spine_strap_pitch -
 
 # DIE STRAPS
 # M7 pairs cross everything at 10.8 um and drop onto the partitions' M6 straps. M8 and M9 pairs run under each
-# row and column of bumps, centred on them, so every bump lands on a strap of its own net.
-add_pdn_stripe -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 4.32 -starts_with POWER
+# row and column of bumps, centred on them, so every bump lands on a strap of its own net, and a second pair
+# runs half way between bumps. The trial grid, with 0.544 um M7 straps and M8 and M9 pairs under the bumps only,
+# dropped 3.3% (VDD) and 4.6% (VSS) at 1.25 times the March C- load, most of it in M7 and above.
+add_pdn_stripe -layer M7 -width 1.088 -spacing 0.544 -pitch 10.8 -offset 4.32 -starts_with POWER
 
 set bump_pitch 50.0
 set bump_first 25.0
 set bump_strap_width 1.6
 set bump_strap_spacing 3.2
 set bump_strap_centre [expr {($bump_strap_spacing + $bump_strap_width) / 2}]
-add_pdn_stripe -layer M8 -width $bump_strap_width -spacing $bump_strap_spacing -pitch $bump_pitch \
+set upper_strap_pitch [expr {$bump_pitch / 2}]
+add_pdn_stripe -layer M8 -width $bump_strap_width -spacing $bump_strap_spacing -pitch $upper_strap_pitch \
   -offset [expr {$bump_first - $bump_strap_centre - $core_y}] -starts_with POWER
-add_pdn_stripe -layer M9 -width $bump_strap_width -spacing $bump_strap_spacing -pitch $bump_pitch \
+add_pdn_stripe -layer M9 -width $bump_strap_width -spacing $bump_strap_spacing -pitch $upper_strap_pitch \
   -offset [expr {$bump_first - $bump_strap_centre - $core_x}] -starts_with POWER
 
 add_pdn_connect -layers {M1 M2}

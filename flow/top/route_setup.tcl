@@ -1,0 +1,44 @@
+set build $::env(TOP_BUILD)
+set reports $build/reports
+file mkdir $reports $build/route
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+
+# CORNERS
+# The fast corner has two releases of some families, and only the first is read.
+set corners {slow fast}
+set library_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+define_corners {*}$corners
+foreach corner $corners {
+  set process [dict get {slow SS fast FF} $corner]
+  foreach flavour {LVT RVT SLVT} {
+    dict for {family date} $library_dates {
+      read_liberty -corner $corner [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${family}_${flavour}_${process}_nldm_${date}.lib*]
+    }
+  }
+  read_liberty -corner $corner $::env(TOP_ABSTRACT_DIR)/atu_partition_$corner.lib
+}
+read_db $build/$stage_input
+set block [ord::get_db_block]
+
+proc read_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc flow/constraints/atu_func.sdc
+  unset_case_analysis [get_ports scan_en]
+}
+read_constraints
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
+
+proc report_corners {channel} {
+  puts $channel [format "%-8s %14s %14s %14s %14s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+  foreach corner $::corners {
+    set scene [sta::find_scene $corner]
+    set figures {}
+    foreach side {max min} {
+      lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+    }
+    puts $channel [format "%-8s %11.1f ps %11.1f ps %11.1f ps %11.1f ps" $corner {*}$figures]
+  }
+}
