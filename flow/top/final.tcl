@@ -36,6 +36,18 @@ if {$open_pins} {
   error "$open_pins supply pins unconnected"
 }
 
+# NET NAMES
+# Verilog allows no net with the name of an instance in the same module, and the clock tree's own buffers and
+# delay buffers gave their nets their own names. Such a net takes a _net suffix.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
 # DATABASE, DEF AND NETLIST
 # Taps and fill have no function, so the netlist leaves them out.
 write_db $build/final/6_final.odb
