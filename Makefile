@@ -1,4 +1,3 @@
-# Hautmont-ATU build and sign-off
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
@@ -13,7 +12,7 @@ include flow/top.mk
 include flow/checks.mk
 include flow/ir.mk
 
-.PHONY: help ci cases model unit bench-check early-check signoff signoff-partition signoff-top
+.PHONY: help ci cases model signoff
 
 help:
 	@echo "make ci                 the checks that CI runs on every landing"
@@ -33,3 +32,9 @@ model:
 # CI
 ci:
 	bash scripts/ci.sh
+
+# SIGN-OFF
+# Every level to GDS, the sign-off command on each, and the project's own checks. It takes hours and runs
+# outside CI.
+signoff:
+	bash scripts/make_signoff.sh

@@ -39,3 +39,23 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, the sixteen chains and their lockup latches are added in the layout; the RTL ties the chains' outputs low"
+
+# RESETS
+# Each reset is asserted at once and released through two flops on its own clock.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.rst_n_out"]
+reason = "two-flop reset synchronizer on the core clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.first_stage", "u_apb_reset_sync.rst_n_out"]
+reason = "two-flop reset synchronizer on pclk"
+
+# LOCKUP LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to the next, added in the layout"

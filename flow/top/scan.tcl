@@ -199,8 +199,13 @@ proc stitch {block order previous} {
       [$instance findITerm D] connect $previous
       set output Q
     }
-    set previous [odb::dbNet_create $block "[$instance getName]_scan"]
-    [$instance findITerm $output] connect $previous
+    # A flop's functional output net carries the chain on. Only an output that drives nothing gets a net of
+    # its own.
+    set previous [[$instance findITerm $output] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$instance getName]_scan"]
+      [$instance findITerm $output] connect $previous
+    }
   }
   return $previous
 }

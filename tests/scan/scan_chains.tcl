@@ -8,64 +8,95 @@ foreach setting $::env(SCAN_SETTINGS) {
   dict set settings $port $value
 }
 
+# CHAINS
+# Flops inside a hardened block are named after its instance, so that the shared and unchained checks cover them.
+proc trace_chains {block blocks prefix} {
+  set name [$block getName]
+  set chains 0
+  while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
+    incr chains
+  }
+  set outputs 0
+  while {[$block findBTerm "scan_out\[$outputs\]"] ne "NULL"} {
+    incr outputs
+  }
+  if {$chains == 0 || $outputs != $chains} {
+    puts "SCAN FAULT $name has $chains scan_in and $outputs scan_out ports"
+  }
+
+  set owner {}
+  set shared {}
+  set walks {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set walk [scan_chain_walk $block $chain $blocks]
+    foreach flop [dict get $walk flops] {
+      if {[dict exists $owner $flop]} {
+        dict lappend shared "chains [dict get $owner $flop] and $chain" $flop
+      }
+      dict set owner $flop $chain
+    }
+    dict set walks $chain $walk
+    puts "$prefix CHAIN $chain length [llength [dict get $walk flops]] inversions [dict get $walk inversions]"
+    if {[dict get $walk fault] ne ""} {
+      puts "SCAN FAULT $name chain $chain [dict get $walk fault]"
+    }
+  }
+
+  # shared and unchained flops
+  set scan_flops {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && [$master findMTerm SI] ne "NULL"} {
+      lappend scan_flops [$inst getName]
+    } elseif {[dict exists $blocks [$master getName]]} {
+      foreach flop [dict get $blocks [$master getName] flops] {
+        lappend scan_flops [$inst getName]/$flop
+      }
+    }
+  }
+  set unchained 0
+  foreach flop $scan_flops {
+    incr unchained [expr {![dict exists $owner $flop]}]
+  }
+  puts "$prefix FLOPS [llength $scan_flops] on $chains chains"
+  dict for {pair flops} $shared {
+    puts "SCAN FAULT $name has [llength $flops] flops on $pair, [lindex $flops 0] among them"
+  }
+  if {$unchained} {
+    puts "SCAN FAULT $name has $unchained scan flops on no chain"
+  }
+  return [dict create chains $walks flops $scan_flops]
+}
+
 read_db $::env(SCAN_ODB)
 set block [ord::get_db_block]
 set top [$block getName]
 
 # NETLIST
+# Verilog has one name space for nets and instances, and the top's clock tree names some buffers after their output
+# nets. Those nets get a suffix in this session only, so that the written netlist compiles.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL" && ![$net rename "[$net getName]_net"]} {
+    error "net [$net getName] shares its name with an instance and cannot be renamed"
+  }
+}
 write_verilog $work/netlist.v
 
-# CHAINS
-set chains 0
-while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
-  incr chains
-}
-set outputs 0
-while {[$block findBTerm "scan_out\[$outputs\]"] ne "NULL"} {
-  incr outputs
-}
-if {$chains == 0 || $outputs != $chains} {
-  puts "SCAN FAULT $top has $chains scan_in and $outputs scan_out ports"
+# HARDENED PARTITION
+# Its database is read beside the top's, and its chains are walked first.
+set blocks {}
+if {$::env(SCAN_PARTITION_ODB) ne ""} {
+  set partition_db [odb::dbDatabase_create]
+  odb::read_db $partition_db $::env(SCAN_PARTITION_ODB)
+  set partition [[$partition_db getChip] getBlock]
+  set partition_name [$partition getName]
+  dict set blocks $partition_name [trace_chains $partition {} "SCAN BLOCK $partition_name"]
 }
 
-set owner {}
-set shared {}
-set lengths {}
-set inversions {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set walk [scan_chain_walk $block $chain]
-  set flops [dict get $walk flops]
-  foreach flop $flops {
-    if {[dict exists $owner $flop]} {
-      dict lappend shared "chains [dict get $owner $flop] and $chain" $flop
-    }
-    dict set owner $flop $chain
-  }
-  lappend lengths [llength $flops]
-  lappend inversions [dict get $walk inversions]
-  puts "SCAN CHAIN $chain length [llength $flops] inversions [dict get $walk inversions]"
-  if {[dict get $walk fault] ne ""} {
-    puts "SCAN FAULT chain $chain [dict get $walk fault]"
-  }
-}
-
-# SHARED AND UNCHAINED FLOPS
-set scan_flops 0
-set unchained 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isSequential] && [$master findMTerm SI] ne "NULL"} {
-    incr scan_flops
-    incr unchained [expr {![dict exists $owner [$inst getName]]}]
-  }
-}
-puts "SCAN FLOPS $scan_flops on $chains chains"
-dict for {pair flops} $shared {
-  puts "SCAN FAULT [llength $flops] flops on $pair, [lindex $flops 0] among them"
-}
-if {$unchained} {
-  puts "SCAN FAULT $unchained scan flops on no chain"
-}
+set walks [dict get [trace_chains $block $blocks SCAN] chains]
+set chains [dict size $walks]
+set lengths [lmap walk [dict values $walks] {llength [dict get $walk flops]}]
+set inversions [lmap walk [dict values $walks] {dict get $walk inversions}]
 
 # BENCH PORTS
 # Signal ports are grouped into buses. The shift clocks follow the bench clock, the settings hold their values and

@@ -1,7 +1,8 @@
 # CHAIN WALK
-# Walks chain c back from scan_out[c] through buffers, inverters and scan flops (QN or Q to SI). It returns a
-# dict with the flops from scan_in to scan_out, the number of inversions, the port reached and any fault.
-proc scan_chain_walk {block chain} {
+# Walks chain c back from scan_out[c] through buffers, inverters, lockup latches and scan flops (QN or Q to SI).
+# A hardened block named in blocks stands for the flops of its chain k, from its scan_in[k] to its scan_out[k]. It
+# returns a dict with the flops from scan_in to scan_out, the number of inversions, the port reached and any fault.
+proc scan_chain_walk {block chain {blocks {}}} {
   set flops {}
   set inversions 0
   set visited {}
@@ -46,18 +47,28 @@ proc scan_chain_walk {block chain} {
     set master [$inst getMaster]
     set master_name [$master getName]
     set output_pin [[$object getMTerm] getName]
+    if {[dict exists $visited "[$inst getName] $output_pin"]} {
+      return [dict create flops [lreverse $flops] inversions $inversions start "" \
+        fault "loop at [$inst getName]"]
+    }
+    dict set visited "[$inst getName] $output_pin" 1
+
     if {[$master isSequential] && [$master findMTerm SI] ne "NULL"} {
-      if {[dict exists $visited [$inst getName]]} {
-        return [dict create flops [lreverse $flops] inversions $inversions start "" \
-          fault "loop at [$inst getName]"]
-      }
-      dict set visited [$inst getName] 1
       lappend flops [$inst getName]
       incr inversions [expr {$output_pin eq "QN"}]
       set net [[$inst findITerm SI] getNet]
+    } elseif {[regexp {^scan_out\[([0-9]+)\]$} $output_pin -> inner] && [dict exists $blocks $master_name chains $inner]} {
+      set inner_walk [dict get $blocks $master_name chains $inner]
+      foreach flop [lreverse [dict get $inner_walk flops]] {
+        lappend flops [$inst getName]/$flop
+      }
+      incr inversions [dict get $inner_walk inversions]
+      set net [[$inst findITerm "scan_in\[$inner\]"] getNet]
     } elseif {[regexp {^(BUF|HB|INV)} $master_name]} {
       incr inversions [string match INV* $master_name]
       set net [[$inst findITerm A] getNet]
+    } elseif {[string match DLL* $master_name]} {
+      set net [[$inst findITerm D] getNet]
     } else {
       return [dict create flops [lreverse $flops] inversions $inversions start "" \
         fault "[$inst getName] ($master_name) drives the chain after [llength $flops] flops"]
