@@ -109,6 +109,36 @@ placement, the routability estimate's global route). Area is the die.
      - 0
      - 0
      - 127.008 x 92.61 = 11,762
+   * - ``top-cts-3``
+     - atu, N = 2, routed partition views
+     - ab9f967
+     - clock tree, placement parasitics
+     - +87.5
+     - 0
+     - +3.0 (FF)
+     - not routed
+     - not run
+     - 578.88 x 289.44 = 167,551
+   * - ``top-route-2``
+     - atu, as ``top-cts-3``
+     - ab9f967
+     - detailed route, stopped in iteration 2
+     - +5.9 (global route)
+     - 0
+     - -10.2 (FF, global route)
+     - 0
+     - 11,085 after iteration 1
+     - 578.88 x 289.44 = 167,551
+   * - ``top-signoff-1``
+     - atu, doubled upper grid
+     - 11f29d5 and the hand-off renaming
+     - whole sign-off run, unclean route, flop outputs cut
+     - -69.4 (extracted)
+     - -511.0
+     - -7.8 (FF)
+     - 0
+     - 15,471 after iteration 1
+     - 578.88 x 289.44 = 167,551
 
 Records:
 
@@ -128,5 +158,9 @@ Records:
   tree and routing trials
 - ``partition_final_2.rst``: the partition rebuilt from a clean folder, and
   its sign-off
+- ``top_cts_3.rst``, ``top_route_2.rst``: the top's tree with a partition
+  H-tree and balanced groups, and its first detailed route
+- ``top_signoff_1.rst``: the top's first whole sign-off run, and the scan
+  stitching fault it found
 
 Short report excerpts of the newest runs are in ``excerpts/``.

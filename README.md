@@ -8,42 +8,46 @@ a top level, `atu`, holding eight copies of a hardened partition,
 SystemVerilog, synthesized by OpenROAD-flow-scripts and taken on by the
 project's own OpenROAD Tcl stages.
 
-![Placed top level](doc/images/atu_place.png)
+![Routed top level](doc/images/atu_route.png)
 
-The placed top level: eight partition abstracts in two rows around the spine
-of top logic, request and return pins on the west edge, clock at the southwest
-corner (run `top-place-2`).
+The top level after the router's first iteration (run `top-signoff-1`, not yet
+clean): eight partitions in two rows around the spine of top logic, request
+and return pins on the west edge, APB and scan pins at the south edge of the
+middle channel, clock at the southwest corner.
 
 ## Targets and results
 
-The design is **not signed off**. The partition has been through one whole
-sign-off run (`runs/partition_signoff_1.rst`) and a second run of its power,
-IR and timing checks after a grid fix (`runs/partition_signoff_2.rst`); the
-top is placed, scan-stitched and clock-tree built, but not detail-routed, and
-has had no whole run. `signoff/pending` lists every known miss. Bench figures
-are from `signoff run signoff/atu.toml --only design,bench,coverage,mutants`
-at commit 37c05ca; the other figures name their run in `runs/runs.rst`.
+The design is **not signed off**. The partition is: its rebuilt database gave
+SIGNOFF PASS in a whole run at commit ab9f967 (`runs/partition_final_2.rst`).
+The top has had one whole sign-off run, on a layout routed with the router's
+first iteration only, at commit 103ff18 (`runs/top_signoff_1.rst`). That
+layout was built before the scan stitching fix of commit 1183e31, so
+its top flops' functional outputs were cut from their loads, and its timing
+and power figures are not the design's. `signoff/pending` lists every known
+miss. Bench figures are from the partition's sign-off run; the other figures
+name their run in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, partition | 1.25 ns, slack >= 0 | +12.4 ps (sign-off, after the grid fix and an SLVT swap of up to 18 cells on the routed database) | `runs/partition_final_1.rst` |
-| Hold at SS and FF, partition | >= 0 | +3.5 ps at FF (sign-off, all modes); +3.8 ps after the grid fix | `partition-signoff-1`, `-2` |
-| Core clock, top | 1.25 ns | +87.6 ps setup at SS, +0.7 ps hold at FF, clock tree with placement parasitics; not routed | `runs/top_cts_2.rst` |
+| Core clock, setup at SS, partition | 1.25 ns, slack >= 0 | +6.1 ps (sign-off, all modes) | `partition-final-2` |
+| Hold at SS and FF, partition | >= 0 | +5.9 ps at FF, +31.1 ps at SS (sign-off) | `partition-final-2` |
+| Core clock, top | 1.25 ns | -69.4 ps setup at SS, -7.8 ps hold at FF, extracted, on the unclean route with cut flop outputs (open) | `runs/top_signoff_1.rst` |
 | Throughput, FP32-add power virus | >= 8 lane-atomics a cycle | 8.000 | bench `workload` |
 | Throughput, alternating FP32 and integer add | >= 8 | 8.000 | bench `stride` |
 | Return latency, no bank conflict | <= 14 cycles | 11 (compare-and-swap from its first beat), 10 one-beat | bench `latency` |
 | 16 non-returning lanes on one word | ceil(16/N) passes | 8 passes at N = 2 | bench `same_word` |
-| Partition size | about 27,000 cells | 25,859 synthesized, 29,868 routed | `partition-signoff-1` |
-| Top size | about 16,000 cells | 23,913 synthesized (open: `top_size`) | `top-place-2` |
-| SLVT share | <= 25% of cells | partition 1.9% (routed), top 10.8% (placed) | `partition-signoff-2`, `top-place-2` |
-| Partition utilization | 54% | 53.8% at the floorplan, 57.8% routed | `partition-signoff-1` |
-| Top channels | <= 12 um | 11.664 um | `top-place-2` |
-| Port budgets, modes | req 0.5 ns, ret 0.625 ns, APB 4.0 ns, scan 5.0 ns; func, shift, mbist | partition: all modes met in sign-off; top: early runs pass in all modes | `partition-signoff-1`, CI |
-| Clock skew, insertion | <= 100 ps; <= 595 ps from the corner pin | partition 43 ps, 202 ps; top 232 ps skew and about 600 ps insertion at the clock tree (open) | `partition-signoff-1`, `runs/top_cts_2.rst` |
-| Static IR drop, partition | 0.6% at the workload (sign-off); 0.75% at 1.25 x the worse virus load (own check) | 0.341% (sign-off); 0.427% (own check, FP32-add load, VSS) | `partition-signoff-2` |
-| Static IR drop, top | 1.8% and 2.25% | not run (no routed top) | open |
-| Routing DRC, partition | 0 markers, decks clean | 0 markers; drc and lvs pass | `partition-signoff-1` |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 28/30 and 19/20 | bench |
+| Partition size | about 27,000 cells | 25,855 synthesized, 29,849 placed and routed | `partition-final-2` |
+| Top size | about 16,000 cells of its own | 23,913 synthesized, 42,286 routed (open: `top_size`) | `runs/top_signoff_1.rst` |
+| Whole design | about 232,000 cells as placed | 281,022 (top and eight partitions) | `make check-slvt` |
+| SLVT share | <= 25% of cells | partition 2.01%, top 9.00%, whole design 3.06% | `make check-slvt`, final databases |
+| Partition utilization | 54% | 53.8% at the floorplan, 57.8% routed | `partition-final-2` |
+| Top channels | <= 12 um | 11.664 um | `make check-top-floorplan` |
+| Port budgets, modes | req 0.5 ns, ret 0.625 ns, APB 4.0 ns, scan 5.0 ns; func, shift, mbist | partition: met in all modes in sign-off | `partition-final-2` |
+| Clock skew, insertion | <= 100 ps; <= 595 ps from the corner pin | partition 41.5 ps, 203 ps; top groups balanced at about 730 ps (SS, placement parasitics), register arrivals 590 to 861 ps (open: `top_skew`) | `partition-final-2`, `runs/top_cts_3.rst` |
+| Static IR drop, partition | 0.6% at the workload (sign-off); 0.75% at 1.25 x the worse virus load (own check) | 0.340% (sign-off); 0.426% (own check, FP32-add load, VSS) | `partition-final-2`, `make ir-partition` |
+| Static IR drop, top | 1.8% (sign-off); 2.25% at 1.25 x (own check) | not measured by sign-off (the workload bench fails on the final netlist with cut flop outputs); own check on the trial grid 3.26% (VDD) and 4.60% (VSS) at 1.25 x March C-, before the upper grid was doubled (open) | `runs/top_signoff_1.rst` |
+| Routing DRC | 0 markers, decks clean | partition 0, drc and lvs pass; top 15,471 router markers after one iteration (open) | `partition-final-2`, `runs/top_route_2.rst` |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 86.7% and 75.0% | `partition-final-2` |
 
 ## Status
 
@@ -54,29 +58,38 @@ Closed:
 - Python reference model, generated vectors, and two Murphi models of the pass
   protocol and the bank pipeline (`make model`).
 - Full-size RTL of both levels, with `TREE_INPUTS` = 2 chosen by trial
-  synthesis (`runs/sizing_trial.rst`).
+  synthesis (`runs/sizing_trial.rst`). **RTL freeze**: the RTL and the
+  testbench are frozen at commit f543811. A later RTL change needs a reason
+  from a report, a review or a failing test, named in its commit message.
 - The top-level testbench: 12 runs pass on the RTL and on the partition's
-  synthesized and routed netlists, with coverage and mutants above their bars
-  in CI.
-- Constraints by mode (func, shift, mbist) at both levels, and both levels
-  placed on designed floorplans within 5% of the period at the slow corner.
-- The partition routed to GDS with its hand-off views; in its whole sign-off
-  run, timing in all modes and corners, layout, DRC and LVS passed.
-- The project's own checks: floorplan and scan targets of both levels,
-  four-state simulation, scan shift through the partition's chains, and IR drop
-  of the partition for both virus loads with maps before and after the fix.
+  synthesized and routed netlists; coverage and mutants run in CI.
+- Constraints by mode (func, shift, mbist) at both levels.
+- The partition, signed off (SIGNOFF PASS, `runs/partition_final_2.rst`), with
+  its hand-off views: LEF, Liberty for each corner written one corner a session
+  from an SDC without a driving cell, its clock latency for each corner,
+  netlist, SPEF, SDC and GDS (`make partition-final`).
+- The project's own checks, each seen to fail on its bad input: floorplan and
+  scan targets of both levels, four-state simulation, scan shift through the
+  partition's chains and through the top's 16 chains, SLVT share, static IR
+  drop of both levels for both virus loads with maps, and flat timing, skew and
+  insertion delay across the hierarchy. Their figures stand in the table above
+  or in `signoff/pending`.
 
 Open (each in `signoff/pending`):
 
-- Partition: every check that sign-off judges passed in its last run
-  (`runs/partition_final_1.rst`), but no run with `--record` has been made, so
-  `record` is open and the partition is not signed off.
-- Top: detailed routing (stopped on the `clk` pin), GDS, its whole sign-off
-  run, top IR drop, clock skew (232 ps against 100 ps), flat timing across the
-  hierarchy, and a scan shift simulation through its 16 chains.
+- Top: a clean detailed route (15,471 markers after the first iteration, most
+  of them on M2 and M3 at the spine's west end), and a rebuild with the scan
+  stitching fix before its timing, power, IR and gate-level figures mean
+  anything.
+- Top clock: skew and insertion delay (groups meet near 730 ps at SS against
+  595 ps).
+- Top IR drop with the denser upper grid, on the real power table.
+- Flat timing across the hierarchy: the check runs on both final netlists
+  with their SPEF and fails (func setup -50.4 ps at SS, hold -15.7 ps at FF,
+  flat insertion 1,007 ps and skew 320 ps at SS, on the layout with cut flop
+  outputs).
 - The top is 49% over its size estimate, and the locked planned sizes are
   twice the requirements' estimates.
-- RTL freeze has not been declared.
 
 ## Using the repository
 
@@ -95,11 +108,14 @@ line `N passed, M failed`.
 | `make partition-place` | `atu_partition` from RTL to a placed database |
 | `make partition-final` | `atu_partition` through clock tree, routing and GDS, with its hand-off views |
 | `make top-place` | `atu` from RTL and the partition abstract to a placed database |
-| `make top-cts TOP_VIEWS=build/atu_partition/views` | the top's scan chains and clock tree on the routed partition's views |
-| `make ir-partition` | static IR drop of the routed partition at 1.25 times both virus loads, with maps |
+| `make top-final TOP_VIEWS=build/atu_partition/views` | the top's scan chains, clock tree, routing and GDS on the routed partition's views (`TOP_ROUTE_ITERATIONS=N` stops the router early and keeps its markers) |
+| `make signoff` | every level to GDS, `signoff run` on each, and the project's own checks; hours, outside CI |
+| `make ir-partition`, `make ir-top` | static IR drop of each routed level at 1.25 times both virus loads, with maps |
 | `make check-floorplan`, `make check-top-floorplan` | floorplan and scan targets of the placed levels |
 | `make check-four-state` | four-state Icarus simulation: no control output unknown after reset |
-| `make check-scan-partition` | shift simulation through the partition's four chains |
+| `make check-scan-partition`, `make check-scan-top` | shift simulation through the partition's four chains and the top's sixteen |
+| `make check-slvt` | SLVT share of both levels' final databases and of the whole design |
+| `make check-flat-timing` | flat timing, skew and insertion delay across the hierarchy |
 | `make cases` | vectors and expected results from the reference model |
 | `make model` | Murphi models of the pass protocol and the bank pipeline (needs `rumur`) |
 
