@@ -128,6 +128,21 @@ OPEN is a miss that stands in ``signoff/pending``.
    * - lvs
      - open
      - 1,352 shorts; 2,112 n-wells reported without a tap near x = 497.2 um
+   * - routing
+     - open
+     - 32 of 36 rule items fail, as the router's 15,471 markers predict
+   * - mutants
+     - pass
+     -
+   * - drc
+     - not finished
+     - 66 of 337 windows in 31 minutes on 8 cores; the run was stopped there,
+       so it has no verdict, and levels and record were not reached
+
+The drc check splits the top into 337 windows and would have needed about
+two and a half hours. At a top, drc takes most of a sign-off run, so later
+runs leave it out (``--only``) until the rest passes. The excerpt of the run
+is in ``excerpts/top_signoff_1_signoff.txt``.
 
 Next
 ----

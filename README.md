@@ -20,7 +20,8 @@ middle channel, clock at the southwest corner.
 The design is **not signed off**. The partition is: its rebuilt database gave
 SIGNOFF PASS in a whole run at commit ab9f967 (`runs/partition_final_2.rst`).
 The top has had one whole sign-off run, on a layout routed with the router's
-first iteration only, at commit 103ff18 (`runs/top_signoff_1.rst`). That
+first iteration only, at commit 103ff18 (`runs/top_signoff_1.rst`); every
+check gave its result but drc, which was stopped after 66 of its 337 windows. That
 layout was built before the scan stitching fix of commit 1183e31, so
 its top flops' functional outputs were cut from their loads, and its timing
 and power figures are not the design's. `signoff/pending` lists every known
