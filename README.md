@@ -21,10 +21,10 @@ The design is **not signed off**. The partition is: its rebuilt database gave
 SIGNOFF PASS in a whole run at commit ab9f967 (`runs/partition_final_2.rst`).
 The top has had one whole sign-off run, on a layout routed with the router's
 first iteration only, at commit 103ff18 (`runs/top_signoff_1.rst`); every
-check gave its result but drc, which was stopped after 66 of its 337 windows. That
-layout was built before the scan stitching fix of commit 1183e31, so
-its top flops' functional outputs were cut from their loads, and its timing
-and power figures are not the design's. `signoff/pending` lists every known
+check gave its result but drc, which was stopped after 66 of its 337
+windows. That layout was built before the scan stitching fix of commit
+1183e31, so its top flops' functional outputs were cut from their loads, and
+its timing and power figures are not the design's. `signoff/pending` lists every known
 miss. Bench figures are from the partition's sign-off run; the other figures
 name their run in `runs/runs.rst`.
 
@@ -32,7 +32,7 @@ name their run in `runs/runs.rst`.
 |---|---|---|---|
 | Core clock, setup at SS, partition | 1.25 ns, slack >= 0 | +6.1 ps (sign-off, all modes) | `partition-final-2` |
 | Hold at SS and FF, partition | >= 0 | +5.9 ps at FF, +31.1 ps at SS (sign-off) | `partition-final-2` |
-| Core clock, top | 1.25 ns | -69.4 ps setup at SS, -7.8 ps hold at FF, extracted, on the unclean route with cut flop outputs (open) | `runs/top_signoff_1.rst` |
+| Core clock, top | 1.25 ns | -50.4 ps setup at SS, -15.7 ps hold at FF (sign-off, func), on the unclean route with cut flop outputs (open) | `runs/top_signoff_1.rst` |
 | Throughput, FP32-add power virus | >= 8 lane-atomics a cycle | 8.000 | bench `workload` |
 | Throughput, alternating FP32 and integer add | >= 8 | 8.000 | bench `stride` |
 | Return latency, no bank conflict | <= 14 cycles | 11 (compare-and-swap from its first beat), 10 one-beat | bench `latency` |
@@ -44,7 +44,7 @@ name their run in `runs/runs.rst`.
 | Partition utilization | 54% | 53.8% at the floorplan, 57.8% routed | `partition-final-2` |
 | Top channels | <= 12 um | 11.664 um | `make check-top-floorplan` |
 | Port budgets, modes | req 0.5 ns, ret 0.625 ns, APB 4.0 ns, scan 5.0 ns; func, shift, mbist | partition: met in all modes in sign-off | `partition-final-2` |
-| Clock skew, insertion | <= 100 ps; <= 595 ps from the corner pin | partition 41.5 ps, 203 ps; top groups balanced at about 730 ps (SS, placement parasitics), register arrivals 590 to 861 ps (open: `top_skew`) | `partition-final-2`, `runs/top_cts_3.rst` |
+| Clock skew, insertion | <= 100 ps; <= 595 ps from the corner pin | partition 41.5 ps, 203 ps; flat over both levels from the clk pin, extracted: skew 320 ps (SS) and 302 ps (FF), insertion 1,007 ps at SS (open: `top_skew`) | `partition-final-2`; `make check-flat-timing` on the `top-signoff-1` layout |
 | Static IR drop, partition | 0.6% at the workload (sign-off); 0.75% at 1.25 x the worse virus load (own check) | 0.340% (sign-off); 0.426% (own check, FP32-add load, VSS) | `partition-final-2`, `make ir-partition` |
 | Static IR drop, top | 1.8% (sign-off); 2.25% at 1.25 x (own check) | not measured by sign-off (the workload bench fails on the final netlist with cut flop outputs); own check on the trial grid 3.26% (VDD) and 4.60% (VSS) at 1.25 x March C-, before the upper grid was doubled (open) | `runs/top_signoff_1.rst` |
 | Routing DRC | 0 markers, decks clean | partition 0, drc and lvs pass; top 15,471 router markers after one iteration (open) | `partition-final-2`, `runs/top_route_2.rst` |
