@@ -39,13 +39,13 @@ name their run in `runs/runs.rst`.
 | 16 non-returning lanes on one word | ceil(16/N) passes | 8 passes at N = 2 | bench `same_word` |
 | Partition size | about 27,000 cells | 25,855 synthesized, 29,849 placed and routed | `partition-final-2` |
 | Top size | about 16,000 cells of its own | 23,913 synthesized, 42,286 routed (open: `top_size`) | `runs/top_signoff_1.rst` |
-| Whole design | about 232,000 cells as placed | 281,022 (top and eight partitions) | `make check-slvt` |
-| SLVT share | <= 25% of cells | partition 2.01%, top 9.00%, whole design 3.06% | `make check-slvt`, final databases |
+| Whole design | about 232,000 cells as placed | 281,022 (top and eight partitions) | `make check-slvt` at 1183e31 on the `partition-final-2` and `top-signoff-1` databases |
+| SLVT share | <= 25% of cells | partition 2.01%, top 9.00%, whole design 3.06% | `make check-slvt` at 1183e31, as above |
 | Partition utilization | 54% | 53.8% at the floorplan, 57.8% routed | `partition-final-2` |
-| Top channels | <= 12 um | 11.664 um | `make check-top-floorplan` |
+| Top channels | <= 12 um | 11.664 um | `make check-top-floorplan` in the CI dry run at 103ff18 |
 | Port budgets, modes | req 0.5 ns, ret 0.625 ns, APB 4.0 ns, scan 5.0 ns; func, shift, mbist | partition: met in all modes in sign-off | `partition-final-2` |
-| Clock skew, insertion | <= 100 ps; <= 595 ps from the corner pin | partition 41.5 ps, 203 ps; flat over both levels from the clk pin, extracted: skew 320 ps (SS) and 302 ps (FF), insertion 1,007 ps at SS (open: `top_skew`) | `partition-final-2`; `make check-flat-timing` on the `top-signoff-1` layout |
-| Static IR drop, partition | 0.6% at the workload (sign-off); 0.75% at 1.25 x the worse virus load (own check) | 0.340% (sign-off); 0.426% (own check, FP32-add load, VSS) | `partition-final-2`, `make ir-partition` |
+| Clock skew, insertion | <= 100 ps; <= 595 ps from the corner pin | partition 41.5 ps, 203 ps; flat over both levels from the clk pin, extracted: skew 320 ps (SS) and 302 ps (FF), insertion 1,007 ps at SS (open: `top_skew`) | `partition-final-2`; `make check-flat-timing` at 1183e31 on the `top-signoff-1` layout |
+| Static IR drop, partition | 0.6% at the workload (sign-off); 0.75% at 1.25 x the worse virus load (own check) | 0.340% (sign-off); 0.426% (own check, FP32-add load, VSS) | `partition-final-2`, `make ir-partition` at ab9f967 |
 | Static IR drop, top | 1.8% (sign-off); 2.25% at 1.25 x (own check) | not measured by sign-off (the workload bench fails on the final netlist with cut flop outputs); own check on the trial grid 3.26% (VDD) and 4.60% (VSS) at 1.25 x March C-, before the upper grid was doubled (open) | `runs/top_signoff_1.rst` |
 | Routing DRC | 0 markers, decks clean | partition 0, drc and lvs pass; top 15,471 router markers after one iteration (open) | `partition-final-2`, `runs/top_route_2.rst` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 86.7% and 75.0% | `partition-final-2` |
