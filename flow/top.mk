@@ -101,7 +101,7 @@ $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/stamps/pdn
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/pdn.log flow/top/pdn.tcl
 
 $(TOP_BUILD)/stamps/place: $(TOP_BUILD)/pdn.odb top-force
-	scripts/stamp.sh $@ $< flow/top/place.tcl $(TOP_SDC) $(TOP_ABSTRACT_DIR)/atu_partition_slow.lib
+	scripts/stamp.sh $@ $< flow/top/place.tcl flow/top/layers.tcl $(TOP_SDC) $(TOP_ABSTRACT_DIR)/atu_partition_slow.lib
 
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/stamps/place
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/place.log flow/top/place.tcl
@@ -145,7 +145,7 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/stamps/cts
 # Global routing and its repair end on a database of their own, so that detailed routing can start again
 # from it.
 $(TOP_BUILD)/stamps/route: $(TOP_BUILD)/cts.odb top-force
-	scripts/stamp.sh $@ $< flow/top/route.tcl flow/top/route_setup.tcl
+	scripts/stamp.sh $@ $< flow/top/route.tcl flow/top/layers.tcl flow/top/route_setup.tcl
 
 $(TOP_BUILD)/route/5_1_global.odb: $(TOP_BUILD)/stamps/route
 	mkdir -p $(@D)
@@ -157,7 +157,16 @@ $(TOP_BUILD)/stamps/detail_route: $(TOP_BUILD)/route/5_1_global.odb top-force
 $(TOP_BUILD)/route/5_route.odb: $(TOP_BUILD)/stamps/detail_route
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/detail_route.log flow/top/detail_route.tcl
 
-$(TOP_BUILD)/stamps/final: $(TOP_BUILD)/route/5_route.odb top-force
+# The ECO repairs hold on the extracted route, in shift and in func, and routes the changed nets again.
+$(TOP_BUILD)/stamps/eco: $(TOP_BUILD)/route/5_route.odb top-force
+	scripts/stamp.sh $@ $< flow/top/eco.tcl flow/top/layers.tcl flow/top/route_setup.tcl $(TOP_SDC)
+
+$(TOP_BUILD)/route/5_2_eco.odb: $(TOP_BUILD)/stamps/eco
+	ECO_STEP=shift $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_shift.log flow/top/eco.tcl
+	ECO_STEP=func $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_func.log flow/top/eco.tcl
+	ECO_STEP=route $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_route.log flow/top/eco.tcl
+
+$(TOP_BUILD)/stamps/final: $(TOP_BUILD)/route/5_2_eco.odb top-force
 	scripts/stamp.sh $@ $< flow/top/final.tcl
 
 $(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/stamps/final

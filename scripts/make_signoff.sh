@@ -7,26 +7,68 @@ source scripts/steps.sh
 
 # A sign-off step passes only on SIGNOFF PASS. OPEN, with misses on the pending list, is still work to do.
 signoff_pass() {
-  signoff run "$@" -j 8 | tee /dev/stderr | tail -n 1 | grep -q "^SIGNOFF PASS"
+  local cores=$1
+  shift
+  signoff run "$@" -j "$cores" | tee /dev/stderr | tail -n 1 | grep -q "^SIGNOFF PASS"
 }
 
-# PARTITION
+# A track is a list of steps that runs in the background; its counts are written for the summary.
+track() {
+  local name=$1
+  shift
+  (
+    passed=0
+    failed=0
+    failures=()
+    "$@"
+    echo "$passed $failed ${failures[*]}" > "$log_dir/track.$name"
+  ) > "$log_dir/track.$name.log" 2>&1 &
+}
+
+# BUILDS
+# Every level to GDS, the partition first, since the top reads its views and layout.
 step partition-final make partition-final
-step partition-signoff signoff_pass signoff/atu_partition.toml
-step partition-floorplan make check-floorplan
-step partition-scan make check-scan-partition
-step partition-ir make ir-partition
-
-# TOP
 step top-final make top-final TOP_VIEWS=build/atu_partition/views
-step top-signoff signoff_pass signoff/atu.toml
-step top-floorplan make check-top-floorplan
-step top-scan make check-scan-top
-step top-ir make ir-top
 
-# ACROSS THE LEVELS
-step flat-timing make check-flat-timing
-step slvt make check-slvt
-step four-state make check-four-state
+# SIGN-OFF AND THE PROJECT'S CHECKS
+# Three tracks side by side: each level's sign-off run followed by its IR check, which reads that run's power
+# table, and the checks that need only the built layouts.
+partition_track() {
+  step partition-signoff signoff_pass 4 signoff/atu_partition.toml
+  step partition-ir make ir-partition
+}
+top_track() {
+  step top-signoff signoff_pass 8 signoff/atu.toml
+  step top-ir make ir-top
+}
+layout_track() {
+  step partition-floorplan make check-floorplan
+  step partition-scan make check-scan-partition
+  step top-floorplan make check-top-floorplan
+  step top-scan make check-scan-top
+  step flat-timing make check-flat-timing
+  step slvt make check-slvt
+  step four-state make check-four-state
+}
+rm -f "$log_dir"/track.*
+track partition partition_track
+track top top_track
+track layout layout_track
+wait
 
+for name in partition top layout; do
+  cat "$log_dir/track.$name.log"
+  if [ ! -f "$log_dir/track.$name" ]; then
+    echo "FAIL track $name left no result"
+    failed=$((failed + 1))
+    failures+=("track-$name")
+    continue
+  fi
+  read -r track_passed track_failed track_failures < "$log_dir/track.$name"
+  passed=$((passed + track_passed))
+  failed=$((failed + track_failed))
+  if [ -n "${track_failures:-}" ]; then
+    failures+=($track_failures)
+  fi
+done
 summary

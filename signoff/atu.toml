@@ -59,3 +59,24 @@ reason = "two-flop reset synchronizer on pclk"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to the next, added in the layout"
+
+# UNUSED PORT BITS
+[[allow]]
+what = "constant_output"
+names = ["prdata[3]", "prdata[4]", "prdata[5]", "prdata[6]", "prdata[7]", "prdata[8]", "prdata[9]", "prdata[10]", "prdata[11]", "prdata[12]", "prdata[13]", "prdata[14]", "prdata[15]", "prdata[16]", "prdata[17]", "prdata[18]", "prdata[19]", "prdata[20]", "prdata[21]", "prdata[22]", "prdata[23]", "prdata[24]", "prdata[25]", "prdata[26]", "prdata[27]", "prdata[28]", "prdata[29]", "prdata[30]", "prdata[31]"]
+reason = "the register map's widest readable field is three bits (STATUS, and CONFIG's tree width of 2), so prdata[31:3] always read zero"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "the registers are 32-bit words decoded from paddr[11:2]; the byte offset within a word is not used"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[1]", "pwdata[2]", "pwdata[3]", "pwdata[4]", "pwdata[5]", "pwdata[6]", "pwdata[7]", "pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "the only writable field is CTRL's start bit, pwdata[0]; STATUS and CONFIG are read-only"
+
+[[allow]]
+what = "unread_input"
+names = ["req_addr[0]", "req_addr[1]", "req_addr[16]", "req_addr[17]", "req_addr[32]", "req_addr[33]", "req_addr[48]", "req_addr[49]", "req_addr[64]", "req_addr[65]", "req_addr[80]", "req_addr[81]", "req_addr[96]", "req_addr[97]", "req_addr[112]", "req_addr[113]", "req_addr[128]", "req_addr[129]", "req_addr[144]", "req_addr[145]", "req_addr[160]", "req_addr[161]", "req_addr[176]", "req_addr[177]", "req_addr[192]", "req_addr[193]", "req_addr[208]", "req_addr[209]", "req_addr[224]", "req_addr[225]", "req_addr[240]", "req_addr[241]"]
+reason = "atomics are dword operations, so each lane's addr[1:0] is ignored (bits 0 and 1 of every 16-bit lane address)"

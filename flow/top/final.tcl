@@ -17,7 +17,7 @@ foreach corner $corners {
   }
   read_liberty -corner $corner $::env(TOP_ABSTRACT_DIR)/atu_partition_$corner.lib
 }
-read_db $build/route/5_route.odb
+read_db $build/route/5_2_eco.odb
 set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
 

@@ -28,8 +28,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 
 # GLOBAL PLACEMENT
-# The spine is far larger than the top's cells, so a moderate density keeps each unit together near its pins.
-global_placement -timing_driven -density 0.5 -pad_left 1 -pad_right 1
+# The spine is far larger than the top's cells (9% of its rows). At a density of 0.5 and a padding of one site,
+# the units that meet the request and return pins packed the spine's west 100 um, and the router's first
+# iteration left 9,574 of its 15,471 markers there, on M2 and M3 (runs/top_signoff_1.rst). A lower density and
+# two sites of padding spread them east, where the spine has room; placement slack was +149 ps at 0.5.
+global_placement -timing_driven -density 0.35 -pad_left 2 -pad_right 2
 
 # REPAIR
 # Every port gets a buffer of its own. The static test pins are constants under case analysis, which
@@ -135,5 +138,5 @@ write_db $build/place.odb
 
 # CONGESTION ESTIMATE
 # Two rounds of overflow repair give the picture at a fraction of a full global route's time.
-set_global_routing_layer_adjustment M2-M7 0.25
+source flow/top/layers.tcl
 global_route -allow_congestion -congestion_iterations 2 -verbose -congestion_report_file $reports/place_congestion.rpt

@@ -13,9 +13,13 @@ foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
     lappend slow_pins $pin
   }
 }
+# The buffers are numbered. Names made from the pins' carried their brackets, which the written SPEF escapes, and
+# read_spef then found neither the buffer nor its net.
+set buffer_count 0
 foreach pin $slow_pins {
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-  set name [string map {/ _} [get_full_name $pin]]_clock_buffer
+  set name clock_leaf_buffer_[incr buffer_count]
+  puts "$name drives [get_full_name $pin]"
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
 }
@@ -25,8 +29,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # GLOBAL ROUTE
 # Signals stop at M7 and the grid takes M8 and M9. The partitions are routed to M6, so the top crosses them on M7.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+source flow/top/layers.tcl
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts $report "Global route, before repair"

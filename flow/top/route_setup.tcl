@@ -25,8 +25,12 @@ proc read_constraints {} {
   read_sdc flow/constraints/atu_func.sdc
   unset_case_analysis [get_ports scan_en]
 }
-read_constraints
-set_propagated_clock [all_clocks]
+# A stage that times extracted parasitics reads its constraints itself, after the SPEF (defer_constraints): the
+# port delays count from the register at the mean clock arrival, which the SDC picks as it is read.
+if {![info exists defer_constraints]} {
+  read_constraints
+  set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 

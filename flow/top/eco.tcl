@@ -1,0 +1,182 @@
+# ECO on the routed top: hold repair on extracted parasitics, then an incremental route of the changed nets.
+#
+# Global-route repair works on estimated wires, and the extracted route reads hold some picoseconds worse at
+# the fast corner. The shift mode is not timed in the flow at all (its SDC times the ports against scan_clk at
+# the mean arrival of all registers), so its output hold is first seen here. OpenSTA cannot read one mode's SDC
+# over another's (a port delay with a reference pin can be neither replaced nor unset), so each mode has a
+# session of its own, chosen by ECO_STEP:
+#   shift  from route/5_route.odb: extraction (eco/routed.spef), fillers removed, hold repair in shift mode;
+#   func   from eco/shift.odb: the same parasitics, func constraints with scan_en free, hold repair;
+#   route  from eco/func.odb: the wires of every net on a new cell are removed, and global and detailed routing
+#          route them again; fill and supply connections follow, in route/5_2_eco.odb.
+# In the repair steps only new cells are legalized: every other cell is LOCKED around detailed_placement. Their
+# names are appended to eco/changed.txt. The final stage extracts the result and reports its timing.
+set step $::env(ECO_STEP)
+set stage_input [dict get {shift route/5_route.odb func eco/shift.odb route eco/func.odb} $step]
+set defer_constraints 1
+source flow/top/route_setup.tcl
+source flow/top/layers.tcl
+file mkdir $build/eco
+set report [open $reports/eco.txt [expr {$step eq "shift" ? "w" : "a"}]]
+set hold_cells HB*xp67_ASAP7_75t_*
+
+# OUTPUT HOLD IN SHIFT
+# The shift outputs are timed against the register that the SDC picks at the mean clock arrival as it is read.
+# The sign-off's session picked another one: on the first whole run it read pready's shift hold 126 ps short at
+# SS, where this stage's session read 57 ps. The outputs therefore get a margin of their own, beside the 15 ps
+# of every other path: delay cells go ahead of the port's own buffer until the worst corner shows it.
+set output_hold_margin 100.0
+set output_delay_cell HB4xp67_ASAP7_75t_L
+
+proc min_slack_to {port} {
+  set paths [find_timing_paths -to $port -path_delay min]
+  if {![llength $paths]} {
+    return Inf
+  }
+  # A path's slack property is in the SDC's unit, ps.
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc add_output_hold_margin {} {
+  global output_hold_margin output_delay_cell report
+  set added 0
+  foreach port [get_ports -filter "direction == output" *] {
+    for {set count 0} {$count < 10} {incr count} {
+      set slack [min_slack_to $port]
+      if {$slack >= $output_hold_margin} break
+      set driver [[[[ord::get_db_block] findBTerm [get_full_name $port]] getNet] getFirstOutput]
+      if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+        error "[get_full_name $port] has no buffer of its own to put delay cells ahead of"
+      }
+      set input [get_pins [[$driver getInst] getName]/A]
+      lassign [[$driver getInst] getLocation] x y
+      incr added
+      insert_buffer -buffer_cell $output_delay_cell -net [get_nets -of_objects $input] -load_pins $input \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name output_hold_$added -net_name output_hold_$added
+    }
+    if {$count} {
+      puts $report [format "  %s: %d delay cells, hold slack %.1f ps" [get_full_name $port] $count [min_slack_to $port]]
+    }
+  }
+  puts $report "shift: $added delay cells ahead of output buffers, for an output hold margin of $output_hold_margin ps"
+}
+
+proc repair_hold_and_legalize {mode} {
+  global block report hold_cells build
+  puts $report "\n$mode constraints, routed parasitics, before hold repair"
+  report_corners $report
+  flush $report
+  set before [dict create]
+  foreach instance [$block getInsts] {
+    dict set before [$instance getName] 1
+  }
+  unset_dont_use [get_lib_cells */$hold_cells]
+  if {$mode eq "shift"} {
+    repair_timing -hold -hold_margin 15
+  } else {
+    repair_timing -hold -hold_margin 15 -setup_margin 10
+  }
+  if {$mode eq "shift"} {
+    add_output_hold_margin
+  }
+  set_dont_use [get_lib_cells */$hold_cells]
+
+  set new {}
+  set locked {}
+  foreach instance [$block getInsts] {
+    if {![dict exists $before [$instance getName]]} {
+      lappend new [$instance getName]
+    } elseif {[$instance getPlacementStatus] eq "PLACED"} {
+      $instance setPlacementStatus LOCKED
+      lappend locked $instance
+    }
+  }
+  detailed_placement
+  foreach instance $locked {
+    $instance setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set file [open $build/eco/changed.txt a]
+  foreach name $new {
+    puts $file $name
+  }
+  close $file
+  puts $report "$mode: [llength $new] cells added"
+  puts $report "\n$mode constraints, after hold repair (new nets without parasitics)"
+  report_corners $report
+  flush $report
+}
+
+switch $step {
+  shift {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $build/eco/routed.spef
+    foreach corner $corners {
+      read_spef -corner $corner $build/eco/routed.spef
+    }
+    set ::clock_tree_built 1
+    read_sdc flow/constraints/atu_shift.sdc
+    set_propagated_clock [all_clocks]
+    close [open $build/eco/changed.txt w]
+    remove_fillers
+    repair_hold_and_legalize shift
+    write_db $build/eco/shift.odb
+  }
+  func {
+    foreach corner $corners {
+      read_spef -corner $corner $build/eco/routed.spef
+    }
+    read_constraints
+    set_propagated_clock [all_clocks]
+    repair_hold_and_legalize func
+    write_db $build/eco/func.odb
+  }
+  route {
+    read_constraints
+    set_propagated_clock [all_clocks]
+    set file [open $build/eco/changed.txt]
+    set names [split [string trim [read $file]] \n]
+    close $file
+    global_route -start_incremental
+    set nets [dict create]
+    foreach name $names {
+      if {$name eq ""} continue
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+    dict for {name net} $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts $report [format "\nroute: %d new cells, %d nets routed again" [llength $names] [dict size $nets]]
+    flush $report
+    global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+    set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
+    filler_placement [concat {*}[lmap flavour {L R SL} {lmap cell $fill_cells {string cat $cell _ASAP7_75t_ $flavour}}]]
+    check_placement -verbose
+    global_connect
+    set markers 0
+    if {[file exists $reports/eco_drc.rpt]} {
+      set drc [open $reports/eco_drc.rpt]
+      set markers [regexp -all -line {^violation type} [read $drc]]
+      close $drc
+    }
+    puts $report "\nDetailed route of the ECO: $markers DRC markers"
+    if {$markers} {
+      write_db $build/route/5_2_eco_drc.odb
+      close $report
+      error "$markers DRC markers after the ECO's detailed routing, see $reports/eco_drc.rpt"
+    }
+    write_db $build/route/5_2_eco.odb
+  }
+}
+close $report
