@@ -101,8 +101,12 @@ set sinks [lmap iterm [$core_clock getITerms] {
   if {![$iterm isInputSignal]} continue
   set iterm
 }]
+# The first trunk buffer stands beside the mux, whose AO21x2 had driven 95 um of wire to the next one with
+# 143 ps of slew, and so cost that buffer 118 ps at SS. Beside it, the partitions' clock pins arrive 49 ps
+# earlier (placement parasitics, SS).
 set trunk_nets {}
-set previous $core_clock
+set previous [clock_buffer $block $trunk_buffer clock_trunk_0 $core_clock $mux_x $mux_y]
+lappend trunk_nets $previous
 for {set i 1} {$i <= $trunk_count} {incr i} {
   set x [expr {$mux_x + $i * double($centre_x - $mux_x) / $trunk_count}]
   set previous [clock_buffer $block $trunk_buffer clock_trunk_$i $previous $x $centre_y]
@@ -151,7 +155,7 @@ dict for {stage pins} $gate_pins {
 }
 
 # REGISTER ROOT
-# The core clock mux now drives the first trunk buffer alone, and the ungated registers hang on a root of their
+# The core clock mux drives the first trunk buffer alone, and the ungated registers hang on a root of their
 # own at the trunk tap.
 set register_root [clock_buffer $block $trunk_buffer clock_registers $trunk_tap $centre_x $centre_y]
 foreach iterm $register_sinks {

@@ -27,12 +27,56 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 
+# CHANNEL MOUTHS
+# Where a channel between two partitions meets the spine, the partitions' corner pins crowd a few gcells that
+# the partition's obstruction already half fills. With the spine's cells spread over them (at a density of 0.35),
+# global routing kept 41 units of overflow in nine gcells at the mouth between u_partition_1 and u_partition_3
+# after ten extra iterations, all on result_data nets. Each mouth therefore gets a placement blockage reaching
+# 12 um into the spine and 12 um to each side of the channel, so that the wires there have room to turn.
+set mouth_margin 12.0
+set south_top -Inf
+set north_bottom Inf
+set columns {}
+foreach instance [$block getInsts] {
+  if {![[$instance getMaster] isBlock]} continue
+  set box [$instance getBBox]
+  set x_min [ord::dbu_to_microns [$box xMin]]
+  set x_max [ord::dbu_to_microns [$box xMax]]
+  dict set columns $x_min $x_max
+  set middle [expr {([ord::dbu_to_microns [$box yMin]] + [ord::dbu_to_microns [$box yMax]]) / 2}]
+  if {$middle < [ord::dbu_to_microns [[$block getDieArea] yMax]] / 2} {
+    set south_top [expr {max($south_top, [ord::dbu_to_microns [$box yMax]])}]
+  } else {
+    set north_bottom [expr {min($north_bottom, [ord::dbu_to_microns [$box yMin]])}]
+  }
+}
+set lefts [lsort -real [dict keys $columns]]
+if {[llength $lefts] != 4} {
+  error "expected four partition columns, found [llength $lefts]"
+}
+set mouth_blockages {}
+foreach left [lrange $lefts 0 end-1] right [lrange $lefts 1 end] {
+  set channel_left [dict get $columns $left]
+  set channel_right $right
+  foreach {y_low y_high} [list $south_top [expr {$south_top + $mouth_margin}] \
+      [expr {$north_bottom - $mouth_margin}] $north_bottom] {
+    lappend mouth_blockages [odb::dbBlockage_create $block \
+      [ord::microns_to_dbu [expr {$channel_left - $mouth_margin}]] [ord::microns_to_dbu $y_low] \
+      [ord::microns_to_dbu [expr {$channel_right + $mouth_margin}]] [ord::microns_to_dbu $y_high]]
+  }
+}
+puts "placement blockages at [llength $mouth_blockages] channel mouths"
+
 # GLOBAL PLACEMENT
 # The spine is far larger than the top's cells (9% of its rows). At a density of 0.5 and a padding of one site,
 # the units that meet the request and return pins packed the spine's west 100 um, and the router's first
-# iteration left 9,574 of its 15,471 markers there, on M2 and M3 (runs/top_signoff_1.rst). A lower density and
-# two sites of padding spread them east, where the spine has room; placement slack was +149 ps at 0.5.
-global_placement -timing_driven -density 0.35 -pad_left 2 -pad_right 2
+# iteration left 9,574 of its 15,471 markers there, on M2 and M3 (runs/top_signoff_1.rst). Spreading them at a
+# density of 0.35 laid their local nets over the long buses of the spine's west half: global routing needed all
+# 20 of its extra iterations, pushed long nets onto M2 and M3 (one BUFx5 output took 554 ps at SS) and read setup
+# -362 ps (SS) and hold -254 ps (FF) before repair, against -23 and -24 ps on the packed placement. So the density
+# stays at 0.5, and the cells get two sites of padding on each side instead of one, which leaves pin access room
+# between them at about the same footprint.
+global_placement -timing_driven -density 0.5 -pad_left 2 -pad_right 2
 
 # REPAIR
 # Every port gets a buffer of its own. The static test pins are constants under case analysis, which
@@ -56,6 +100,12 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $static_ports
 detailed_placement
 optimize_mirroring
+# The mouths' blockages have kept the placement clear. The placement check counts the taps and row ends under
+# them as out of their rows, so they go first; later stages may legalize a repair buffer there, and fill closes
+# the rows.
+foreach blockage $mouth_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 check_placement -verbose
 estimate_parasitics -placement
 
