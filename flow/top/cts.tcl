@@ -343,7 +343,9 @@ flush $report
 set hold_cells HB*xp67_ASAP7_75t_*
 repair_timing -setup -setup_margin 20 -repair_tns 100
 unset_dont_use [get_lib_cells */$hold_cells]
-repair_timing -hold -hold_margin 10 -setup_margin 20
+# Hold repair needs 6,500 to 7,900 buffers here (the chains' SI paths across groups that are balanced at SS), which
+# reached the default cap of 20% of the cells once (RSZ-0060), so the cap is doubled.
+repair_timing -hold -hold_margin 10 -setup_margin 20 -max_buffer_percent 40
 set_dont_use [get_lib_cells */$hold_cells]
 
 # DETAILED PLACEMENT
