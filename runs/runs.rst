@@ -139,6 +139,16 @@ placement, the routability estimate's global route). Area is the die.
      - 0
      - 15,471 after iteration 1
      - 578.88 x 289.44 = 167,551
+   * - ``top-route-3``
+     - atu, scan fix, density 0.5 with padding 2
+     - c916dae
+     - detailed routing, third iteration (not finished)
+     - +8.8 (global route)
+     - 0
+     - +2.4 (FF)
+     - 0
+     - 14,204 after iteration 1, 2,197 after iteration 2
+     - 578.88 x 289.44 = 167,551
 
 Records:
 
@@ -162,5 +172,7 @@ Records:
   H-tree and balanced groups, and its first detailed route
 - ``top_signoff_1.rst``: the top's first whole sign-off run, and the scan
   stitching fault it found
+- ``top_route_3.rst``: placements for the detailed router judged at global
+  route, the hold ECO stage, and the rebuilt top's detailed routing
 
 Short report excerpts of the newest runs are in ``excerpts/``.

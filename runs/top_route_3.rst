@@ -44,10 +44,10 @@ Trials at global route
      - 20 iterations, 9 units of overflow left
      - setup -361.7 ps (SS), hold -253.9 ps (FF)
 
-At a density of 0.35 the spine's cells spread over its west half and their
-local nets lay under the long buses, so global routing detoured and pushed long
-nets onto M2 and M3: a BUFx5 in a path to ``u_partition_6/issue_compare[116]``
-took 554 ps at SS, and a leaf buffer of the register tree 189 ps at FF. The
+At a density of 0.35 the spine's cells spread over its west half, and the
+global route's wires grew slow: a BUFx5 in a path to
+``u_partition_6/issue_compare[116]`` took 554 ps at SS, and a leaf buffer of
+the register tree 189 ps at FF. Which layers those wires took was not read. The
 packed placement of ``top-signoff-1`` had read -22.9 ps setup and -24.4 ps
 hold at the same point. The spread was therefore given up: the next run keeps
 the density at 0.5 and widens the padding to two sites, so that pin access
@@ -55,6 +55,11 @@ gets room at about the same footprint, and keeps the mouth blockages.
 
 Packed placement with two sites of padding (commit b3c23a9)
 ------------------------------------------------------------
+
+.. image:: images/top_place_3.png
+
+The placed top (supply nets hidden): the units that meet the request and
+return pins fill the spine's west 150 um.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +93,55 @@ Packed placement with two sites of padding (commit b3c23a9)
      - +2.4 ps
      - 277 hold buffers; no overflow
 
-Detailed routing started from this global route.
+Detailed routing started from this global route, with 10 threads and no
+iteration limit:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 2977 violations.
+       Completing 50% with 6528 violations.
+       Completing 100% with 11022 violations.
+   [INFO DRT-0199]   Number of violations = 14204.
+   [INFO DRT-0267] cpu time = 04:53:28, elapsed time = 00:34:49, memory = 17616.45 (MB), peak = 22035.41 (MB)
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 10% with 11315 violations.
+       Completing 50% with 7777 violations.
+       Completing 100% with 1913 violations.
+   [INFO DRT-0199]   Number of violations = 2197.
+   [INFO DRT-0267] cpu time = 06:40:28, elapsed time = 00:47:39, memory = 19040.82 (MB), peak = 22843.10 (MB)
+
+After the second iteration, 2,197 violations remained, again mostly on M2
+(end-of-line keep-outs 621, shorts 185, rechecks 156) and M3 (189, 55, 116).
+
+The first iteration's 14,204 violations (after its rechecks) were nearly all on
+M2 and M3: end-of-line keep-outs (3,438 on M2, 1,092 on M3), shorts (1,807 and
+823) and rechecks (1,411 and 1,129). The wider padding did not lower them: the
+first run at one site of padding had 11,085 at the same point
+(``runs/top_route_2.rst``). The wire tells why: of 1,986 mm, M2 carries 516 mm
+and M3 560 mm, against 158 mm on M6 and 4 mm on M7: more than half of the
+wire is on the layers that the cells need for pin access. Global routing's
+usage was 44.9% on M2, 43.1% on M4 and 20.0% on M6.
+
+A trial global route from the same clock tree with larger reductions on M2
+(0.5) and M3 (0.4), run beside the detailed router with 3 threads, ended its
+20 extra iterations with 22 units of overflow. It moved wire off M2 (379 of
+2,198 mm in the global route) onto M4 to M6, but read setup -153.9 ps (SS)
+and hold -128.0 ps (FF) before repair, against -68.7 and -64.4 ps at 0.25.
+
+Open
+----
+
+- A clean detailed route. The third iteration was still running when this
+  record was written, and the run ends with the session that started it, so
+  no routed database of this placement exists yet. The router converges
+  (14,204, then 2,197 violations), at 35 and 48 minutes for the first two
+  iterations on 10 threads.
+- Layer assignment: the spine's long wires belong on M4 to M7. Larger M2 and M3
+  reductions did not converge in global routing, on either placement; the next
+  trials are non-default layer ranges for the bus nets (M4 to M7) and
+  resistance-aware global routing.
+- The ECO and the final stage have not yet run on this layout.
 
 Clock tree
 ----------

@@ -70,12 +70,11 @@ puts "placement blockages at [llength $mouth_blockages] channel mouths"
 # GLOBAL PLACEMENT
 # The spine is far larger than the top's cells (9% of its rows). At a density of 0.5 and a padding of one site,
 # the units that meet the request and return pins packed the spine's west 100 um, and the router's first
-# iteration left 9,574 of its 15,471 markers there, on M2 and M3 (runs/top_signoff_1.rst). Spreading them at a
-# density of 0.35 laid their local nets over the long buses of the spine's west half: global routing needed all
-# 20 of its extra iterations, pushed long nets onto M2 and M3 (one BUFx5 output took 554 ps at SS) and read setup
-# -362 ps (SS) and hold -254 ps (FF) before repair, against -23 and -24 ps on the packed placement. So the density
-# stays at 0.5, and the cells get two sites of padding on each side instead of one, which leaves pin access room
-# between them at about the same footprint.
+# iteration left 9,574 of its 15,471 markers there, on M2 and M3 (runs/top_signoff_1.rst). At a density of 0.35
+# they spread over the spine's west half, and global routing needed all 20 of its extra iterations and read setup
+# -362 ps (SS) and hold -254 ps (FF) before repair (one BUFx5 output took 554 ps at SS), against -23 and -24 ps on
+# the packed placement. So the density stays at 0.5, with two sites of padding on each side instead of one. The
+# router's first iteration still left 14,204 violations on this placement (runs/top_route_3.rst).
 global_placement -timing_driven -density 0.5 -pad_left 2 -pad_right 2
 
 # REPAIR

@@ -24,15 +24,21 @@ first iteration only, at commit 103ff18 (`runs/top_signoff_1.rst`); every
 check gave its result but drc, which was stopped after 66 of its 337
 windows. That layout was built before the scan stitching fix of commit
 1183e31, so its top flops' functional outputs were cut from their loads, and
-its timing and power figures are not the design's. `signoff/pending` lists every known
-miss. Bench figures are from the partition's sign-off run; the other figures
-name their run in `runs/runs.rst`.
+its timing and power figures are not the design's. The top has since been
+rebuilt with the fix and a new placement through global routing (commit
+c916dae, `runs/top_route_3.rst`): no overflow, setup +8.8 ps at SS and hold
++2.4 ps at FF after repair. Its detailed routing was still running when this
+commit landed (14,204 violations after the first iteration, 2,197 after the
+second), so the rebuilt top has no routed database, no ECO, no GDS and no
+sign-off run yet.
+`signoff/pending` lists every known miss. Bench figures are from the
+partition's sign-off run; the other figures name their run in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS, partition | 1.25 ns, slack >= 0 | +6.1 ps (sign-off, all modes) | `partition-final-2` |
 | Hold at SS and FF, partition | >= 0 | +5.9 ps at FF, +31.1 ps at SS (sign-off) | `partition-final-2` |
-| Core clock, top | 1.25 ns | -50.4 ps setup at SS, -15.7 ps hold at FF (sign-off, func), on the unclean route with cut flop outputs (open) | `runs/top_signoff_1.rst` |
+| Core clock, top | 1.25 ns | -50.4 ps setup at SS, -15.7 ps hold at FF (sign-off, func), on the unclean route with cut flop outputs (open); rebuilt layout at global route after repair: +8.8 ps setup at SS, +2.4 ps hold at FF (the flow's own timing, not sign-off) | `runs/top_signoff_1.rst`, `runs/top_route_3.rst` |
 | Throughput, FP32-add power virus | >= 8 lane-atomics a cycle | 8.000 | bench `workload` |
 | Throughput, alternating FP32 and integer add | >= 8 | 8.000 | bench `stride` |
 | Return latency, no bank conflict | <= 14 cycles | 11 (compare-and-swap from its first beat), 10 one-beat | bench `latency` |
@@ -42,12 +48,12 @@ name their run in `runs/runs.rst`.
 | Whole design | about 232,000 cells as placed | 281,022 (top and eight partitions) | `make check-slvt` at 1183e31 on the `partition-final-2` and `top-signoff-1` databases |
 | SLVT share | <= 25% of cells | partition 2.01%, top 9.00%, whole design 3.06% | `make check-slvt` at 1183e31, as above |
 | Partition utilization | 54% | 53.8% at the floorplan, 57.8% routed | `partition-final-2` |
-| Top channels | <= 12 um | 11.664 um | `make check-top-floorplan` in the CI dry run at 103ff18 |
+| Top channels | <= 12 um | 11.664 um | `make check-top-floorplan` in the CI dry run at c916dae |
 | Port budgets, modes | req 0.5 ns, ret 0.625 ns, APB 4.0 ns, scan 5.0 ns; func, shift, mbist | partition: met in all modes in sign-off | `partition-final-2` |
 | Clock skew, insertion | <= 100 ps; <= 595 ps from the corner pin | partition 41.5 ps, 203 ps; flat over both levels from the clk pin, extracted: skew 320 ps (SS) and 302 ps (FF), insertion 1,007 ps at SS (open: `top_skew`) | `partition-final-2`; `make check-flat-timing` at 1183e31 on the `top-signoff-1` layout |
 | Static IR drop, partition | 0.6% at the workload (sign-off); 0.75% at 1.25 x the worse virus load (own check) | 0.340% (sign-off); 0.426% (own check, FP32-add load, VSS) | `partition-final-2`, `make ir-partition` at ab9f967 |
 | Static IR drop, top | 1.8% (sign-off); 2.25% at 1.25 x (own check) | not measured by sign-off (the workload bench fails on the final netlist with cut flop outputs); own check on the trial grid 3.26% (VDD) and 4.60% (VSS) at 1.25 x March C-, before the upper grid was doubled (open) | `runs/top_signoff_1.rst` |
-| Routing DRC | 0 markers, decks clean | partition 0, drc and lvs pass; top 15,471 router markers after one iteration (open) | `partition-final-2`, `runs/top_route_2.rst` |
+| Routing DRC | 0 markers, decks clean | partition 0, drc and lvs pass; top 15,471 router markers after one iteration (open); rebuilt top 14,204 violations after the first iteration, 2,197 after the second, run not finished (open) | `partition-final-2`, `runs/top_route_2.rst`, `runs/top_route_3.rst` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 86.7% and 75.0% | `partition-final-2` |
 
 ## Status
@@ -78,12 +84,16 @@ Closed:
 
 Open (each in `signoff/pending`):
 
-- Top: a clean detailed route (15,471 markers after the first iteration, most
-  of them on M2 and M3 at the spine's west end), and a rebuild with the scan
-  stitching fix before its timing, power, IR and gate-level figures mean
-  anything.
-- Top clock: skew and insertion delay (groups meet near 730 ps at SS against
-  595 ps).
+- Top: a clean detailed route. The top was rebuilt with the scan stitching
+  fix and a packed placement with wider padding; its global route has no
+  overflow, but M2 and M3, which the router needs for the cells' pin
+  access, carry more than half of the wire (1,075 of 1,986 mm), and the
+  router needs 35 to 48 minutes an iteration (`runs/top_route_3.rst`). Then
+  the hold ECO (`flow/top/eco.tcl`, not yet run on a clean route), GDS and
+  a whole sign-off run.
+- Top clock: skew and insertion delay (groups meet near 680 ps at SS with
+  placement parasitics, after the first trunk buffer moved beside the clock
+  mux, against 595 ps flat including the partition's own 177 ps).
 - Top IR drop with the denser upper grid, on the real power table.
 - Flat timing across the hierarchy: the check runs on both final netlists
   with their SPEF and fails (func setup -50.4 ps at SS, hold -15.7 ps at FF,
@@ -91,6 +101,8 @@ Open (each in `signoff/pending`):
   outputs).
 - The top is 49% over its size estimate, and the locked planned sizes are
   twice the requirements' estimates.
+- `make signoff` has not yet been run end to end: it needs a top that routes
+  clean first.
 
 ## Using the repository
 
@@ -109,8 +121,8 @@ line `N passed, M failed`.
 | `make partition-place` | `atu_partition` from RTL to a placed database |
 | `make partition-final` | `atu_partition` through clock tree, routing and GDS, with its hand-off views |
 | `make top-place` | `atu` from RTL and the partition abstract to a placed database |
-| `make top-final TOP_VIEWS=build/atu_partition/views` | the top's scan chains, clock tree, routing and GDS on the routed partition's views (`TOP_ROUTE_ITERATIONS=N` stops the router early and keeps its markers) |
-| `make signoff` | every level to GDS, `signoff run` on each, and the project's own checks; hours, outside CI |
+| `make top-final TOP_VIEWS=build/atu_partition/views` | the top's scan chains, clock tree, routing, hold ECO on the extracted route and GDS on the routed partition's views (`TOP_ROUTE_ITERATIONS=N` stops the router early and keeps its markers) |
+| `make signoff` | every level to GDS, then `signoff run` on each and the project's own checks in three tracks side by side; hours, outside CI (not yet run end to end) |
 | `make ir-partition`, `make ir-top` | static IR drop of each routed level at 1.25 times both virus loads, with maps |
 | `make check-floorplan`, `make check-top-floorplan` | floorplan and scan targets of the placed levels |
 | `make check-four-state` | four-state Icarus simulation: no control output unknown after reset |
