@@ -1,22 +1,7 @@
 set build $::env(TOP_BUILD)
 set reports $build/reports
 file mkdir $reports
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-
-# CORNERS
-# The fast corner has two releases of some families, and only the first is read.
-set corners {slow fast}
-set library_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
-define_corners {*}$corners
-foreach corner $corners {
-  set process [dict get {slow SS fast FF} $corner]
-  foreach flavour {LVT RVT SLVT} {
-    dict for {family date} $library_dates {
-      read_liberty -corner $corner [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${family}_${flavour}_${process}_nldm_${date}.lib*]
-    }
-  }
-  read_liberty -corner $corner $::env(TOP_ABSTRACT_DIR)/atu_partition_$corner.lib
-}
+source flow/top/corners.tcl
 read_db $build/scan.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -343,8 +328,9 @@ flush $report
 set hold_cells HB*xp67_ASAP7_75t_*
 repair_timing -setup -setup_margin 20 -repair_tns 100
 unset_dont_use [get_lib_cells */$hold_cells]
-# Hold repair needs 6,500 to 7,900 buffers here (the chains' SI paths across groups that are balanced at SS), which
-# reached the default cap of 20% of the cells once (RSZ-0060), so the cap is doubled.
+# Hold repair needs 6,500 to 7,900 buffers here, which reached the default cap of 20% of the cells once
+# (RSZ-0060), so the cap is doubled. Their chains ended on 3,873 scan inputs (SI), 1,262 flop data inputs and
+# about 3,700 gate inputs in that run (runs/top_route_3.rst).
 repair_timing -hold -hold_margin 10 -setup_margin 20 -max_buffer_percent 40
 set_dont_use [get_lib_cells */$hold_cells]
 

@@ -1,22 +1,7 @@
 set build $::env(TOP_BUILD)
 set reports $build/reports
 file mkdir $reports $build/route
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-
-# CORNERS
-# The fast corner has two releases of some families, and only the first is read.
-set corners {slow fast}
-set library_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
-define_corners {*}$corners
-foreach corner $corners {
-  set process [dict get {slow SS fast FF} $corner]
-  foreach flavour {LVT RVT SLVT} {
-    dict for {family date} $library_dates {
-      read_liberty -corner $corner [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${family}_${flavour}_${process}_nldm_${date}.lib*]
-    }
-  }
-  read_liberty -corner $corner $::env(TOP_ABSTRACT_DIR)/atu_partition_$corner.lib
-}
+source flow/top/corners.tcl
 read_db $build/$stage_input
 set block [ord::get_db_block]
 
