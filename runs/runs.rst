@@ -142,12 +142,12 @@ placement, the routability estimate's global route). Area is the die.
    * - ``top-route-3``
      - atu, scan fix, density 0.5 with padding 2
      - c916dae
-     - detailed routing, third iteration (not finished)
-     - +8.8 (global route)
+     - detailed routing clean; hold ECO routing (not finished)
+     - -23.2 (extracted)
+     - -231.2
+     - -19.9 (FF, before the ECO)
      - 0
-     - +2.4 (FF)
-     - 0
-     - 14,204 after iteration 1, 2,197 after iteration 2
+     - 0 after iteration 5
      - 578.88 x 289.44 = 167,551
 
 Records:

@@ -113,51 +113,77 @@ iteration limit:
 
 After the second iteration, 2,197 violations remained, again mostly on M2
 (end-of-line keep-outs 621, shorts 185, rechecks 156) and M3 (189, 55, 116).
+The router then converged:
 
-The first iteration's 14,204 violations (after its rechecks) were nearly all on
-M2 and M3: end-of-line keep-outs (3,438 on M2, 1,092 on M3), shorts (1,807 and
-823) and rechecks (1,411 and 1,129). The wider padding did not lower them: the
-first run at one site of padding had 11,085 at the same point
-(``runs/top_route_2.rst``). The wire tells why: of 1,986 mm, M2 carries 516 mm
-and M3 560 mm, against 158 mm on M6 and 4 mm on M7: more than half of the
-wire is on the layers that the cells need for pin access. Global routing's
-usage was 44.9% on M2, 43.1% on M4 and 20.0% on M6.
+.. code-block:: text
 
-A trial global route from the same clock tree with larger reductions on M2
-(0.5) and M3 (0.4), run beside the detailed router with 3 threads, ended its
-20 extra iterations with 22 units of overflow. It moved wire off M2 (379 of
-2,198 mm in the global route) onto M4 to M6, but read setup -153.9 ps (SS)
-and hold -128.0 ps (FF) before repair, against -68.7 and -64.4 ps at 0.25.
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [INFO DRT-0199]   Number of violations = 1390.
+   [INFO DRT-0267] cpu time = 02:00:03, elapsed time = 00:13:59, memory = 18338.84 (MB), peak = 22843.10 (MB)
+   [INFO DRT-0195] Start 3rd optimization iteration.
+   [INFO DRT-0199]   Number of violations = 38.
+   [INFO DRT-0195] Start 4th guides tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 14:14:35, elapsed time = 01:42:31, memory = 18023.69 (MB), peak = 22843.10 (MB)
+
+The top routes clean in 1 h 43 min on 10 threads (``route/5_route.odb``, no
+DRC markers). Extracted in the stage itself (func, scan_en free):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Hold TNS
+   * - slow
+     - -23.2 ps
+     - -231.2 ps
+     - -18.5 ps
+     - -259.2 ps
+   * - fast
+     - +227.3 ps
+     - 0
+     - -19.9 ps
+     - -301.9 ps
+
+The worst setup paths run from ``u_group/staged_mask[9]`` to
+``u_serializer/pending_next[5]`` (-23.2 ps) and from ``req_addr`` inputs to
+``u_request_buffer/head_same_dword`` (-22.5 and -20.4 ps). The routed wire is
+513 mm on M2, 559 on M3, 506 on M4, 244 on M5, 159 on M6 and 4 on M7.
+
+Hold ECO on the clean route
+---------------------------
+
+``flow/top/eco.tcl`` then ran on it (excerpt in
+``excerpts/top_route_3_eco.txt``):
+
+- shift: hold -17.0 ps (SS) and -12.9 ps (FF) before repair; 175 cells from
+  hold repair and 498 delay cells ahead of output buffers for the 100 ps output
+  margin (pready, pslverr, prdata[2:0], and most of ret_*); +32.5 ps (SS) and
+  +15.0 ps (FF) after, with the new nets unextracted.
+- func: hold -18.5 ps (SS) and -19.9 ps (FF) before repair, 1,276 cells, then
+  +16.3 and +15.0 ps; setup stays -23.2 ps at SS, since the ECO repairs hold
+  only.
+- route: 1,949 new cells and 3,707 nets to route again; the incremental
+  detailed route was running when this record was written, and ends with the
+  session that started it.
 
 Open
 ----
 
-- A clean detailed route. The third iteration was still running when this
-  record was written, and the run ends with the session that started it, so
-  no routed database of this placement exists yet. The router converges
-  (14,204, then 2,197 violations), at 35 and 48 minutes for the first two
-  iterations on 10 threads.
-- Layer assignment: the spine's long wires belong on M4 to M7. Larger M2 and M3
-  reductions did not converge in global routing, on either placement; the next
-  trials are non-default layer ranges for the bus nets (M4 to M7) and
-  resistance-aware global routing.
-- The ECO and the final stage have not yet run on this layout.
-
-Clock tree
-----------
-
-With the first trunk buffer placed beside the core clock mux, which had driven
-95 um of wire with 143 ps of slew, the partitions' clock pins arrive 49 ps
-earlier at SS (548 to 499 ps with placement parasitics), and every group mean
-moves alike (731 to 682 ps for the ungated registers).
-
-Hold ECO
---------
-
-A scripted ECO (``flow/top/eco.tcl``) now follows detailed routing: hold repair
-on the extracted route in shift mode and then in func mode, each in a session
-of its own, legalizing only the new cells, with an output hold margin of 100 ps
-in shift; then an incremental route of the changed nets. Tried on the
-``top-signoff-1`` database, the shift step added 887 cells and brought
-``pready``'s shift hold to +121.5 ps in the stage's own timing (sign-off had
-read -125.9 ps).
+- The ECO's incremental route, the final stage and GDS, then a whole sign-off
+  run of the top. The routed database ``route/5_route.odb`` of this run was
+  built by the flow at commit c916dae; later commits change comments and move
+  the corners' library reading into one file, so make reruns the stages from
+  placement on.
+- Setup at SS: -23.2 ps extracted. A setup repair on the extracted route
+  belongs in the ECO beside the hold repair.
+- The output margin of 100 ps in shift put 498 delay cells on the outputs; a
+  margin that follows the difference between the stage's and sign-off's
+  reference registers would need fewer.
+- Layer assignment: M2 and M3 carry more than half of the wire. Larger M2 and
+  M3 reductions did not converge in global routing, on either placement; the
+  next trials are non-default layer ranges for the spine's long nets (M4 to
+  M7) and resistance-aware global routing.

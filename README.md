@@ -25,12 +25,13 @@ check gave its result but drc, which was stopped after 66 of its 337
 windows. That layout was built before the scan stitching fix of commit
 1183e31, so its top flops' functional outputs were cut from their loads, and
 its timing and power figures are not the design's. The top has since been
-rebuilt with the fix and a new placement through global routing (commit
-c916dae, `runs/top_route_3.rst`): no overflow, setup +8.8 ps at SS and hold
-+2.4 ps at FF after repair. Its detailed routing was still running when this
-commit landed (14,204 violations after the first iteration, 2,197 after the
-second), so the rebuilt top has no routed database, no ECO, no GDS and no
-sign-off run yet.
+rebuilt with the fix and a new placement (flow at commit c916dae,
+`runs/top_route_3.rst`): its global route has no overflow, and it **routes
+clean** (no DRC markers after five router iterations, 1 h 43 min). Extracted,
+func setup is -23.2 ps at SS and hold -19.9 ps at FF before the hold ECO; the
+ECO's hold repair brought hold to +15.0 ps in its own timing, but its
+incremental route was still running when this commit landed, so the rebuilt
+top has no final database, GDS or sign-off run yet.
 `signoff/pending` lists every known miss. Bench figures are from the
 partition's sign-off run; the other figures name their run in `runs/runs.rst`.
 
@@ -38,7 +39,7 @@ partition's sign-off run; the other figures name their run in `runs/runs.rst`.
 |---|---|---|---|
 | Core clock, setup at SS, partition | 1.25 ns, slack >= 0 | +6.1 ps (sign-off, all modes) | `partition-final-2` |
 | Hold at SS and FF, partition | >= 0 | +5.9 ps at FF, +31.1 ps at SS (sign-off) | `partition-final-2` |
-| Core clock, top | 1.25 ns | -50.4 ps setup at SS, -15.7 ps hold at FF (sign-off, func), on the unclean route with cut flop outputs (open); rebuilt layout at global route after repair: +8.8 ps setup at SS, +2.4 ps hold at FF (the flow's own timing, not sign-off) | `runs/top_signoff_1.rst`, `runs/top_route_3.rst` |
+| Core clock, top | 1.25 ns | -50.4 ps setup at SS, -15.7 ps hold at FF (sign-off, func), on the unclean route with cut flop outputs (open); rebuilt layout, routed clean and extracted: -23.2 ps setup at SS, -19.9 ps hold at FF before the hold ECO (the flow's own timing, not sign-off; open) | `runs/top_signoff_1.rst`, `runs/top_route_3.rst` |
 | Throughput, FP32-add power virus | >= 8 lane-atomics a cycle | 8.000 | bench `workload` |
 | Throughput, alternating FP32 and integer add | >= 8 | 8.000 | bench `stride` |
 | Return latency, no bank conflict | <= 14 cycles | 11 (compare-and-swap from its first beat), 10 one-beat | bench `latency` |
@@ -53,7 +54,7 @@ partition's sign-off run; the other figures name their run in `runs/runs.rst`.
 | Clock skew, insertion | <= 100 ps; <= 595 ps from the corner pin | partition 41.5 ps, 203 ps; flat over both levels from the clk pin, extracted: skew 320 ps (SS) and 302 ps (FF), insertion 1,007 ps at SS (open: `top_skew`) | `partition-final-2`; `make check-flat-timing` at 1183e31 on the `top-signoff-1` layout |
 | Static IR drop, partition | 0.6% at the workload (sign-off); 0.75% at 1.25 x the worse virus load (own check) | 0.340% (sign-off); 0.426% (own check, FP32-add load, VSS) | `partition-final-2`, `make ir-partition` at ab9f967 |
 | Static IR drop, top | 1.8% (sign-off); 2.25% at 1.25 x (own check) | not measured by sign-off (the workload bench fails on the final netlist with cut flop outputs); own check on the trial grid 3.26% (VDD) and 4.60% (VSS) at 1.25 x March C-, before the upper grid was doubled (open) | `runs/top_signoff_1.rst` |
-| Routing DRC | 0 markers, decks clean | partition 0, drc and lvs pass; top 15,471 router markers after one iteration (open); rebuilt top 14,204 violations after the first iteration, 2,197 after the second, run not finished (open) | `partition-final-2`, `runs/top_route_2.rst`, `runs/top_route_3.rst` |
+| Routing DRC | 0 markers, decks clean | partition 0, drc and lvs pass; top 15,471 router markers after one iteration (open); rebuilt top routed clean (0 router markers after five iterations); no GDS or decks yet (open) | `partition-final-2`, `runs/top_route_2.rst`, `runs/top_route_3.rst` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 86.7% and 75.0% | `partition-final-2` |
 
 ## Status
@@ -84,13 +85,10 @@ Closed:
 
 Open (each in `signoff/pending`):
 
-- Top: a clean detailed route. The top was rebuilt with the scan stitching
-  fix and a packed placement with wider padding; its global route has no
-  overflow, but M2 and M3, which the router needs for the cells' pin
-  access, carry more than half of the wire (1,075 of 1,986 mm), and the
-  router needs 35 to 48 minutes an iteration (`runs/top_route_3.rst`). Then
-  the hold ECO (`flow/top/eco.tcl`, not yet run on a clean route), GDS and
-  a whole sign-off run.
+- Top: the rebuilt top routes clean (`runs/top_route_3.rst`); its ECO's
+  incremental route, a setup repair on the extracted route (-23.2 ps at SS),
+  GDS and a whole sign-off run are next. M2 and M3, which the router needs
+  for the cells' pin access, carry more than half of the wire.
 - Top clock: skew and insertion delay (groups meet near 680 ps at SS with
   placement parasitics, after the first trunk buffer moved beside the clock
   mux, against 595 ps flat including the partition's own 177 ps).
