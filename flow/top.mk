@@ -128,7 +128,7 @@ top-route: $(TOP_BUILD)/route/5_route.odb
 top-final: $(TOP_BUILD)/final/6_final.gds
 
 $(TOP_BUILD)/stamps/scan: $(TOP_BUILD)/place.odb top-force
-	scripts/stamp.sh $@ $< flow/top/scan.tcl
+	scripts/stamp.sh $@ $< flow/top/scan.tcl flow/top/layers.tcl
 
 $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/stamps/scan
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/scan.log flow/top/scan.tcl
@@ -137,7 +137,7 @@ $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/stamps/scan
 TOP_LATENCY = $(foreach corner,slow fast,$(TOP_ABSTRACT_DIR)/atu_partition_$(corner)_latency.txt)
 
 $(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/scan.odb $(TOP_LATENCY) top-force
-	scripts/stamp.sh $@ $< flow/top/cts.tcl flow/top/corners.tcl $(TOP_SDC) $(TOP_ABSTRACT) $(TOP_LATENCY)
+	scripts/stamp.sh $@ $< flow/top/cts.tcl flow/top/corners.tcl flow/top/layers.tcl $(TOP_SDC) $(TOP_ABSTRACT) $(TOP_LATENCY)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/stamps/cts
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/cts.log flow/top/cts.tcl
@@ -152,7 +152,7 @@ $(TOP_BUILD)/route/5_1_global.odb: $(TOP_BUILD)/stamps/route
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/route.log flow/top/route.tcl
 
 $(TOP_BUILD)/stamps/detail_route: $(TOP_BUILD)/route/5_1_global.odb top-force
-	scripts/stamp.sh $@ $< flow/top/detail_route.tcl flow/top/route_setup.tcl flow/top/corners.tcl
+	scripts/stamp.sh $@ $< flow/top/detail_route.tcl flow/top/layers.tcl flow/top/route_setup.tcl flow/top/corners.tcl
 
 $(TOP_BUILD)/route/5_route.odb: $(TOP_BUILD)/stamps/detail_route
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/detail_route.log flow/top/detail_route.tcl

@@ -4,7 +4,11 @@ Top routing, run 3: placement for the detailed router, and a hold ECO
 Runs of the top's placement, clock tree and global route after the scan
 stitching fix (commit 1183e31), judged at global route before any detailed
 routing. The partition entered as its signed-off views (``partition-final-2``).
-Each stage ran with 10 threads, except where noted.
+Each stage ran with 10 threads, except where noted. The four trials below ran
+from the working tree between commits 49bc98a and b3c23a9: the spread
+placement with 0.25 on every layer is the flow of commit eaa9588, the other
+three are that flow with the adjustment or the blockages edited in, never
+committed in that form. The packed run is the flow of commit c916dae.
 
 Why
 ---
@@ -53,8 +57,8 @@ hold at the same point. The spread was therefore given up: the next run keeps
 the density at 0.5 and widens the padding to two sites, so that pin access
 gets room at about the same footprint, and keeps the mouth blockages.
 
-Packed placement with two sites of padding (commit b3c23a9)
-------------------------------------------------------------
+Packed placement with two sites of padding (flow of commit c916dae)
+--------------------------------------------------------------------
 
 .. image:: images/top_place_3.png
 
@@ -93,6 +97,11 @@ return pins fill the spine's west 150 um.
      - +2.4 ps
      - 277 hold buffers; no overflow
 
+In this run global routing was allowed to go on with up to 100 units of
+overflow; it ended with none. The flow now stops at any overflow instead (the
+tool's own stop), since the bounded check read the congestion report, which
+global routing does not write when there is no overflow.
+
 Detailed routing started from this global route, with 10 threads and no
 iteration limit:
 
@@ -127,7 +136,11 @@ The router then converged:
    [INFO DRT-0267] cpu time = 14:14:35, elapsed time = 01:42:31, memory = 18023.69 (MB), peak = 22843.10 (MB)
 
 The top routes clean in 1 h 43 min on 10 threads (``route/5_route.odb``, no
-DRC markers). Extracted in the stage itself (func, scan_en free):
+DRC markers):
+
+.. image:: images/top_route_3.png
+
+Extracted in the stage itself (func, scan_en free):
 
 .. list-table::
    :header-rows: 1
@@ -156,6 +169,7 @@ The worst setup paths run from ``u_group/staged_mask[9]`` to
 Hold ECO on the clean route
 ---------------------------
 
+The route's report is excerpted in ``excerpts/top_route_3_route.txt``.
 ``flow/top/eco.tcl`` then ran on it (excerpt in
 ``excerpts/top_route_3_eco.txt``):
 

@@ -6,7 +6,7 @@ set report [open $reports/route_timing.txt a]
 # TOP_ROUTE_ITERATIONS stops the router after that many iterations and keeps the database with its markers, for
 # a sign-off run on a layout that is not yet clean. Without it the router runs to the end and markers stop the
 # stage.
-set_routing_layers -signal M2-M7 -clock M4-M7
+source flow/top/layers.tcl
 set iteration_limit {}
 if {[info exists ::env(TOP_ROUTE_ITERATIONS)] && $::env(TOP_ROUTE_ITERATIONS) ne ""} {
   set iteration_limit [list -droute_end_iter [expr {$::env(TOP_ROUTE_ITERATIONS) - 1}]]

@@ -1,5 +1,5 @@
-# Routing layers and global-route capacity of the top, shared by the placement's congestion estimate and the
-# global route.
+# Routing layers and global-route capacity of the top, shared by every stage from placement on (the placement's
+# congestion estimate and the global route read the capacity).
 #
 # Every layer keeps 0.25. Larger reductions on M2 and M3, to move long segments up and leave those layers to the
 # cells' pin access, kept overflow in global routing: 0.5 and 0.4 after 6 extra iterations and 0.35 and 0.3 after

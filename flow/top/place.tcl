@@ -24,7 +24,7 @@ if {[regexp {STA-\d+\] [^\n]*(not found|matched nothing)} $sdc_messages line]} {
 }
 
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
+source flow/top/layers.tcl
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 
 # CHANNEL MOUTHS
@@ -187,5 +187,4 @@ write_db $build/place.odb
 
 # CONGESTION ESTIMATE
 # Two rounds of overflow repair give the picture at a fraction of a full global route's time.
-source flow/top/layers.tcl
 global_route -allow_congestion -congestion_iterations 2 -verbose -congestion_report_file $reports/place_congestion.rpt

@@ -30,32 +30,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # GLOBAL ROUTE
 # Signals stop at M7 and the grid takes M8 and M9. The partitions are routed to M6, so the top crosses them on M7.
 source flow/top/layers.tcl
-# The partitions' corner pins meet the channel mouths in a few gcells that their obstruction half fills, and
-# global routing may keep a little overflow there (41 units in nine gcells at one mouth after ten extra
-# iterations on the spread placement). The detailed router can resolve so little, so the route goes on with at
-# most $overflow_limit units after 20 iterations, reported here; more stops the stage.
-set overflow_limit 100
-proc total_overflow {file} {
-  if {![file exists $file]} {
-    return 0
-  }
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  set total 0
-  foreach {match value} [regexp -all -inline {overflow:(\d+)} $text] {
-    incr total $value
-  }
-  return $total
-}
-file delete -force $reports/route_congestion.rpt $reports/route_congestion_repair.rpt
-global_route -congestion_report_file $reports/route_congestion.rpt -verbose -allow_congestion -congestion_iterations 20
-set overflow [total_overflow $reports/route_congestion.rpt]
-puts $report "Global route: $overflow units of overflow"
-if {$overflow > $overflow_limit} {
-  close $report
-  error "global routing left $overflow units of overflow, see $reports/route_congestion.rpt"
-}
+# Detailed routing starts only from a global route without overflow: global_route stops the stage when overflow
+# remains after its extra iterations. 20 of them at most (about a minute each here); the packed placement needed 4.
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose -congestion_iterations 20
 estimate_parasitics -global_routing
 puts $report "Global route, before repair"
 report_corners $report
@@ -71,13 +48,7 @@ set_dont_use [get_lib_cells */$hold_cells]
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt -allow_congestion
-set overflow [total_overflow $reports/route_congestion_repair.rpt]
-puts $report "Global route after repair: $overflow units of overflow"
-if {$overflow > $overflow_limit} {
-  close $report
-  error "global routing after repair left $overflow units of overflow, see $reports/route_congestion_repair.rpt"
-}
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
 puts $report "\nGlobal route, after repair"

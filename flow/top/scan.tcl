@@ -16,7 +16,7 @@ set db [ord::get_db]
 set dbu [$block getDefUnits]
 read_sdc flow/constraints/atu_func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
+source flow/top/layers.tcl
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 
 set scan_cell SDFHx1_ASAP7_75t

@@ -10,10 +10,10 @@ project's own OpenROAD Tcl stages.
 
 ![Routed top level](doc/images/atu_route.png)
 
-The top level after the router's first iteration (run `top-signoff-1`, not yet
-clean): eight partitions in two rows around the spine of top logic, request
-and return pins on the west edge, APB and scan pins at the south edge of the
-middle channel, clock at the southwest corner.
+The top level routed clean (run `top-route-3`, flow of commit c916dae, before
+its hold ECO): eight partitions in two rows around the spine of top logic,
+request and return pins on the west edge, APB and scan pins at the south edge
+of the middle channel, clock at the southwest corner.
 
 ## Targets and results
 
