@@ -181,8 +181,10 @@ The route's report is excerpted in ``excerpts/top_route_3_route.txt``.
   +16.3 and +15.0 ps; setup stays -23.2 ps at SS, since the ECO repairs hold
   only.
 - route: 1,949 new cells and 3,707 nets to route again; the incremental
-  detailed route was running when this record was written, and ends with the
-  session that started it.
+  detailed route was stopped unfinished at the end of the session. That step
+  put fill in after its detailed route, where the decap cells' M1 shapes were
+  not seen by the router; the fill now goes in before it, as in the routing
+  stage, so no layout was made with that fault.
 
 Open
 ----

@@ -11,15 +11,11 @@ set iteration_limit {}
 if {[info exists ::env(TOP_ROUTE_ITERATIONS)] && $::env(TOP_ROUTE_ITERATIONS) ne ""} {
   set iteration_limit [list -droute_end_iter [expr {$::env(TOP_ROUTE_ITERATIONS) - 1}]]
 }
+file delete -force $reports/route_drc.rpt
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/route/maze.log -verbose 1 {*}$iteration_limit
 global_connect
 
-set markers 0
-if {[file exists $reports/route_drc.rpt]} {
-  set drc [open $reports/route_drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $drc]]
-  close $drc
-}
+set markers [count_markers $reports/route_drc.rpt]
 puts $report "\nDetailed route: $markers DRC markers"
 
 # The router's patches are lost in extraction, so the database is written before it.

@@ -7,8 +7,8 @@
 # session of its own, chosen by ECO_STEP:
 #   shift  from route/5_route.odb: extraction (eco/routed.spef), fillers removed, hold repair in shift mode;
 #   func   from eco/shift.odb: the same parasitics, func constraints with scan_en free, hold repair;
-#   route  from eco/func.odb: the wires of every net on a new cell are removed, and global and detailed routing
-#          route them again; fill and supply connections follow, in route/5_2_eco.odb.
+#   route  from eco/func.odb: the wires of every net on a new cell are removed, fill goes back in, and global
+#          and detailed routing route those nets again; supply connections follow, in route/5_2_eco.odb.
 # In the repair steps only new cells are legalized: every other cell is LOCKED around detailed_placement. Their
 # names are appended to eco/changed.txt. The final stage extracts the result and reports its timing.
 set step $::env(ECO_STEP)
@@ -159,17 +159,11 @@ switch $step {
     puts $report [format "\nroute: %d new cells, %d nets routed again" [llength $names] [dict size $nets]]
     flush $report
     global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+    place_fill
+    file delete -force $reports/eco_drc.rpt
     detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-    set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
-    filler_placement [concat {*}[lmap flavour {L R SL} {lmap cell $fill_cells {string cat $cell _ASAP7_75t_ $flavour}}]]
-    check_placement -verbose
     global_connect
-    set markers 0
-    if {[file exists $reports/eco_drc.rpt]} {
-      set drc [open $reports/eco_drc.rpt]
-      set markers [regexp -all -line {^violation type} [read $drc]]
-      close $drc
-    }
+    set markers [count_markers $reports/eco_drc.rpt]
     puts $report "\nDetailed route of the ECO: $markers DRC markers"
     if {$markers} {
       write_db $build/route/5_2_eco_drc.odb

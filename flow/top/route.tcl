@@ -56,10 +56,7 @@ report_corners $report
 flush $report
 
 # FILL
-# Fill goes in before detailed routing, because the decap cells carry M1 shapes that the router must see.
-set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
-filler_placement [concat {*}[lmap flavour {L R SL} {lmap cell $fill_cells {string cat $cell _ASAP7_75t_ $flavour}}]]
-check_placement -verbose
+place_fill
 
 # The globally routed database is kept, so that detailed routing can be tried again without the repair.
 write_db $build/route/5_1_global.odb

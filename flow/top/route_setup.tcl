@@ -31,3 +31,23 @@ proc report_corners {channel} {
     puts $channel [format "%-8s %11.1f ps %11.1f ps %11.1f ps %11.1f ps" $corner {*}$figures]
   }
 }
+
+# Fill of the top's rows, decap cells first, in every flavour. It goes in before detailed routing, because the
+# decap cells carry M1 shapes that the router must see.
+proc place_fill {} {
+  set cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
+  filler_placement [concat {*}[lmap flavour {L R SL} {lmap cell $cells {string cat $cell _ASAP7_75t_ $flavour}}]]
+  check_placement -verbose
+}
+
+# The detailed router's markers. The router writes its report even when it is empty, so a missing report is an
+# error; callers remove the old one before routing.
+proc count_markers {file} {
+  if {![file exists $file]} {
+    error "the detailed router wrote no report $file"
+  }
+  set channel [open $file]
+  set markers [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+  return $markers
+}
