@@ -191,7 +191,8 @@ foreach net_name {VDD VSS} {
 }
 
 # ROUTING LAYERS
-set script [read [open flow/top/place.tcl]]
+# Every top stage takes its routing layers from flow/top/layers.tcl.
+set script [read [open flow/top/layers.tcl]]
 if {![regexp -line {^set_routing_layers -signal M\d+-(M\d+)} $script -> top_layer] || $top_layer ne $target_top_layer} {
   fail "the flow does not route signals up to $target_top_layer"
 }
