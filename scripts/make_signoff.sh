@@ -2,6 +2,10 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 log_dir=build/make_signoff
+# Every make below reads the routed partition's views. Without them, a check's prerequisites (the top's placed
+# or final database) would write the top's abstract from the placed partition and rebuild the top from
+# synthesis under the running sign-off, as the first run of this script did.
+export TOP_VIEWS=build/atu_partition/views
 mkdir -p $log_dir
 source scripts/steps.sh
 
@@ -28,17 +32,18 @@ track() {
 # BUILDS
 # Every level to GDS, the partition first, since the top reads its views and layout.
 step partition-final make partition-final
-step top-final make top-final TOP_VIEWS=build/atu_partition/views
+step top-final make top-final
 
 # SIGN-OFF AND THE PROJECT'S CHECKS
 # Three tracks side by side: each level's sign-off run followed by its IR check, which reads that run's power
-# table, and the checks that need only the built layouts.
+# table, and the checks that need only the built layouts. The top's run gets most of the cores, since its drc
+# check (337 windows, about 3.8 core-minutes each) is the longest step.
 partition_track() {
-  step partition-signoff signoff_pass 4 signoff/atu_partition.toml
+  step partition-signoff signoff_pass 3 signoff/atu_partition.toml
   step partition-ir make ir-partition
 }
 top_track() {
-  step top-signoff signoff_pass 8 signoff/atu.toml
+  step top-signoff signoff_pass 11 signoff/atu.toml
   step top-ir make ir-top
 }
 layout_track() {

@@ -1,4 +1,4 @@
-# ECO on the routed top: hold repair on extracted parasitics, then an incremental route of the changed nets.
+# ECO on the routed top: setup and hold repair on extracted parasitics, then an incremental route of the changed nets.
 #
 # Global-route repair works on estimated wires, and the extracted route reads hold some picoseconds worse at
 # the fast corner. The shift mode is not timed in the flow at all (its SDC times the ports against scan_clk at
@@ -6,11 +6,14 @@
 # over another's (a port delay with a reference pin can be neither replaced nor unset), so each mode has a
 # session of its own, chosen by ECO_STEP:
 #   shift  from route/5_route.odb: extraction (eco/routed.spef), fillers removed, hold repair in shift mode;
-#   func   from eco/shift.odb: the same parasitics, func constraints with scan_en free, hold repair;
-#   route  from eco/func.odb: the wires of every net on a new cell are removed, fill goes back in, and global
-#          and detailed routing route those nets again; supply connections follow, in route/5_2_eco.odb.
-# In the repair steps only new cells are legalized: every other cell is LOCKED around detailed_placement. Their
-# names are appended to eco/changed.txt. The final stage extracts the result and reports its timing.
+#   func   from eco/shift.odb: the same parasitics, func constraints with scan_en free, setup repair (sizing and
+#          buffering only: no pin swap, gate cloning or buffer removal, so no existing net changes its cells),
+#          then hold repair;
+#   route  from eco/func.odb: the wires of every net on a new or resized cell are removed, fill goes back in,
+#          and global and detailed routing route those nets again; supply connections follow, in route/5_2_eco.odb.
+# In the repair steps only new and resized cells are legalized: every other cell is LOCKED around
+# detailed_placement. Their names are appended to eco/changed.txt, and the step stops if a cell was removed.
+# The final stage extracts the result and reports its timing.
 set step $::env(ECO_STEP)
 set stage_input [dict get {shift route/5_route.odb func eco/shift.odb route eco/func.odb} $step]
 set defer_constraints 1
@@ -62,34 +65,53 @@ proc add_output_hold_margin {} {
   puts $report "shift: $added delay cells ahead of output buffers, for an output hold margin of $output_hold_margin ps"
 }
 
-proc repair_hold_and_legalize {mode} {
+proc repair_and_legalize {mode} {
   global block report hold_cells build
-  puts $report "\n$mode constraints, routed parasitics, before hold repair"
+  puts $report "\n$mode constraints, routed parasitics, before repair"
   report_corners $report
   flush $report
   set before [dict create]
   foreach instance [$block getInsts] {
-    dict set before [$instance getName] 1
+    dict set before [$instance getName] [[$instance getMaster] getName]
   }
-  unset_dont_use [get_lib_cells */$hold_cells]
   if {$mode eq "shift"} {
+    unset_dont_use [get_lib_cells */$hold_cells]
     repair_timing -hold -hold_margin 15
-  } else {
-    repair_timing -hold -hold_margin 15 -setup_margin 10
-  }
-  if {$mode eq "shift"} {
     add_output_hold_margin
+  } else {
+    # Setup first, on the extracted route: the global route's estimate read some picoseconds better than the
+    # extraction on the last clean route.
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    puts $report "\n$mode constraints, after setup repair (new nets without parasitics)"
+    report_corners $report
+    flush $report
+    unset_dont_use [get_lib_cells */$hold_cells]
+    repair_timing -hold -hold_margin 15 -setup_margin 10
   }
   set_dont_use [get_lib_cells */$hold_cells]
 
-  set new {}
+  set changed {}
+  set added 0
+  set resized 0
   set locked {}
+  set present [dict create]
   foreach instance [$block getInsts] {
-    if {![dict exists $before [$instance getName]]} {
-      lappend new [$instance getName]
+    set name [$instance getName]
+    dict set present $name 1
+    if {![dict exists $before $name]} {
+      lappend changed $name
+      incr added
+    } elseif {[dict get $before $name] ne [[$instance getMaster] getName]} {
+      lappend changed $name
+      incr resized
     } elseif {[$instance getPlacementStatus] eq "PLACED"} {
       $instance setPlacementStatus LOCKED
       lappend locked $instance
+    }
+  }
+  dict for {name master} $before {
+    if {![dict exists $present $name]} {
+      error "$mode repair removed $name ($master); the ECO route only routes nets on new and resized cells"
     }
   }
   detailed_placement
@@ -98,12 +120,12 @@ proc repair_hold_and_legalize {mode} {
   }
   check_placement -verbose
   set file [open $build/eco/changed.txt a]
-  foreach name $new {
+  foreach name $changed {
     puts $file $name
   }
   close $file
-  puts $report "$mode: [llength $new] cells added"
-  puts $report "\n$mode constraints, after hold repair (new nets without parasitics)"
+  puts $report "$mode: $added cells added, $resized resized"
+  puts $report "\n$mode constraints, after repair (new nets without parasitics)"
   report_corners $report
   flush $report
 }
@@ -121,7 +143,7 @@ switch $step {
     set_propagated_clock [all_clocks]
     close [open $build/eco/changed.txt w]
     remove_fillers
-    repair_hold_and_legalize shift
+    repair_and_legalize shift
     write_db $build/eco/shift.odb
   }
   func {
@@ -130,7 +152,7 @@ switch $step {
     }
     read_constraints
     set_propagated_clock [all_clocks]
-    repair_hold_and_legalize func
+    repair_and_legalize func
     write_db $build/eco/func.odb
   }
   route {
@@ -143,7 +165,11 @@ switch $step {
     set nets [dict create]
     foreach name $names {
       if {$name eq ""} continue
-      foreach iterm [[$block findInst $name] getITerms] {
+      set instance [$block findInst $name]
+      if {$instance eq "NULL"} {
+        error "$name, listed in $build/eco/changed.txt, is not in the database"
+      }
+      foreach iterm [$instance getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
           dict set nets [$net getName] $net
@@ -156,7 +182,7 @@ switch $step {
         odb::dbWire_destroy $wire
       }
     }
-    puts $report [format "\nroute: %d new cells, %d nets routed again" [llength $names] [dict size $nets]]
+    puts $report [format "\nroute: %d new or resized cells, %d nets routed again" [llength $names] [dict size $nets]]
     flush $report
     global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
     place_fill
