@@ -35,10 +35,14 @@ sdc = ["flow/constraints/atu_mbist.sdc"]
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_partition_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, the sixteen chains and their lockup latches are added in the layout; the RTL ties the chains' outputs low"
+reason = "scan flops, the sixteen chains and their lockup latches are added in the layout; the RTL ties the chains' outputs low. Chains 0 and 2 of each partition enter it from the top's lockup latches instead of the top's scan inputs, so the partitions' scan inputs are held low in both netlists: with scan_en low a partition's scan flops take D, not the scan input, which the partition's own equiv and rtl checks prove"
+
+[[retimed]]
+registers = ["u_request_buffer.tail_same_dword", "head_same_dword", "u_request_buffer.tail_mask", "head_mask", "group_member"]
+reason = "synthesis merges registers of equal next state: the same-dword matrices are symmetric, so their upper half merges into the lower, and their diagonal is the lane mask; group_member's diagonal is constant one (a lane is always a member of its own group)"
 
 # RESETS
 # Each reset is asserted at once and released through two flops on its own clock.
@@ -53,6 +57,17 @@ scheme = "reset"
 from = ["presetn"]
 to = ["u_apb_reset_sync.first_stage", "u_apb_reset_sync.rst_n_out"]
 reason = "two-flop reset synchronizer on pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.bist_run", "u_mbist_control.bist_done", "u_mbist_control.core_alive"]
+reason = "MBIST handshake between pclk and the core clock: each level enters a two-flop synchronizer (u_mbist_control.u_run_sync, u_apb.u_done_sync and u_apb.u_alive_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_control.bist_fail"]
+to = ["u_apb.result_fail"]
+reason = "bist_fail follows the partitions' fail flags, which stand still once every partition is done, so it is stable from a cycle before bist_done rises; result_fail loads it only in the first cycle of the synchronized done (u_apb.u_done_sync) while bist_run is high"
 
 # LOCKUP LATCHES
 [[allow]]
