@@ -48,11 +48,13 @@ add_pdn_stripe -layer M6 -width 0.288 -spacing 0.096 -pitch $spine_strap_pitch -
   -number_of_straps $spine_straps -starts_with POWER
 
 # DIE STRAPS
-# M7 pairs cross everything at 10.8 um and drop onto the partitions' M6 straps. M8 and M9 pairs run under each
+# M7 pairs cross everything at 5.4 um and drop onto the partitions' M6 straps. M8 and M9 pairs run under each
 # row and column of bumps, centred on them, so every bump lands on a strap of its own net, and a second pair
-# runs half way between bumps. The trial grid, with 0.544 um M7 straps and M8 and M9 pairs under the bumps only,
-# dropped 3.3% (VDD) and 4.6% (VSS) at 1.25 times the March C- load, most of it in M7 and above.
-add_pdn_stripe -layer M7 -width 1.088 -spacing 0.544 -pitch 10.8 -offset 4.32 -starts_with POWER
+# runs half way between bumps. The trial grid, with 0.544 um M7 straps at 10.8 um and M8 and M9 pairs under the
+# bumps only, dropped 3.3% (VDD) and 4.6% (VSS) at 1.25 times the March C- load, most of it in M7 and above.
+# Its M7 straps were then widened to 1.088 um, which breaks the deck's widest M7 (M7.W.2, 640 nm: all 102 straps
+# in run top-signoff-2), so the same metal now goes in 0.544 um straps at half the pitch.
+add_pdn_stripe -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.16 -starts_with POWER
 
 set bump_pitch 50.0
 set bump_first 25.0

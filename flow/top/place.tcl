@@ -67,6 +67,14 @@ foreach left [lrange $lefts 0 end-1] right [lrange $lefts 1 end] {
 }
 puts "placement blockages at [llength $mouth_blockages] channel mouths"
 
+# TIE CELLS
+# Synthesis gives each constant output of the grouping stage (the upper half of its lane matrices) a buffer, and
+# one TIELO drove 393 of them: 2.68 ns of slew at SS in the sign-off run top-signoff-2 (electrical). Every load of
+# a tie cell gets a tie cell of its own beside it, before global placement.
+foreach tie_pin [get_lib_pins {*/TIELOx1_ASAP7_75t_*/L */TIEHIx1_ASAP7_75t_*/H}] {
+  repair_tie_fanout -separation 0.5 $tie_pin
+}
+
 # GLOBAL PLACEMENT
 # The spine is far larger than the top's cells (9% of its rows). At a density of 0.5 and a padding of one site,
 # the units that meet the request and return pins packed the spine's west 100 um, and the router's first
