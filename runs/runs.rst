@@ -149,6 +149,16 @@ placement, the routability estimate's global route). Area is the die.
      - 0
      - 0 after iteration 5
      - 578.88 x 289.44 = 167,551
+   * - ``top-signoff-2``
+     - atu, flow of top-route-3 without the ECO
+     - df50154
+     - GDS; whole sign-off run (SIGNOFF FAIL, every FAIL a stale pending row)
+     - -46.8 (sign-off)
+     - -1,135
+     - -18.3 (FF, func); -176.1 (SS, shift)
+     - 0
+     - 0 router markers; drc: M7.W.2 on the grid's 102 M7 straps
+     - 578.88 x 289.44 = 167,551
 
 Records:
 
@@ -174,5 +184,8 @@ Records:
   stitching fault it found
 - ``top_route_3.rst``: placements for the detailed router judged at global
   route, the hold ECO stage, and the rebuilt top's detailed routing
+- ``top_signoff_2.rst``: the rebuilt top's whole sign-off run, its own IR
+  check with maps, why the ECO left the chain, and the first try of
+  ``make signoff``
 
 Short report excerpts of the newest runs are in ``excerpts/``.
