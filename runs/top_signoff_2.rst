@@ -90,8 +90,9 @@ row that no longer fails; those rows are removed.
    * - lvs
      - open
      - no shorts; 2,112 n-wells without a tap, all at x = 497.2 um and
-       y = 215 to 256 um, inside ``u_partition_7`` at its own x = 63.5 um
-       (not yet read further)
+       y = 215 to 256 um, inside ``u_partition_7`` at its own x = 63.5 um,
+       where the partition's database has unbroken rows of ordinary cells
+       and fill; no other copy is named, and the cause is not yet found
    * - drc
      - open
      - one rule: M7.W.2 (widest M7, 640 nm) on all 102 M7 straps of the grid,
