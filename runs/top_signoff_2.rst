@@ -151,3 +151,15 @@ again by hand; that is the run above. ``make_signoff.sh`` now exports
 ``TOP_VIEWS`` to every make. A complete ``make signoff`` run is still open.
 The top's earlier stages in ``build/atu`` were overwritten by that rebuild, so
 the next ``make top-final`` starts from synthesis.
+
+Own checks by hand
+------------------
+
+After the sign-off run, on the same final databases: ``make check-scan-top``
+passed (self-test on the crossed chains first, then 16 chains, 2,395 shifts,
+each chain's 256 bits out as shifted in; 2 h 9 min in all). ``make
+check-flat-timing``, ``make check-slvt`` and ``make check-four-state`` were
+started after it and had not finished when these records were written, so
+their figures in the README and ``signoff/pending`` are still those of the
+``top-signoff-1`` layout.
+
