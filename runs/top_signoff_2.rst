@@ -14,7 +14,8 @@ figures as ``top-route-3`` to the tenth of a picosecond (the stages repeat
 exactly at a fixed thread count): placement +112.4 ps; global route without
 overflow, +8.8 ps setup (SS) and +2.4 ps hold (FF) after repair; detailed
 route clean (0 markers) in 1 h 41 min; extracted in the stage, setup -23.2 ps
-(SS) and hold -19.9 ps (FF).
+(SS) and hold -19.9 ps (FF). The routing stage's picture of this layout is
+byte for byte ``images/top_route_3.png``, which the README shows.
 
 The ECO stage did not run on this layout. A trial of its route step on the
 ``top-route-3`` database (4 threads) showed that the detailed router, in a
@@ -22,7 +23,7 @@ session of its own, routes every net again over the wires already in the
 database: 1,240,158 violations at 10% of its first iteration, against 2,977 at
 the same point of the first detailed route, with 26 GB in use. It was stopped,
 and the ECO left the chain to GDS (``make top-eco`` runs it alone); the final
-stage now reads the detailed route. The same trial's func step showed that
+stage now reads the detailed route. The same trial's func step (``eco.tcl`` as committed in df50154) showed that
 setup repair on the extracted route, with sizing and buffering only, takes
 setup from -23.2 ps to +5.6 ps at SS with 12 resized cells and hold to
 +13.0 ps at FF with 1,277 new cells (the new nets without parasitics).

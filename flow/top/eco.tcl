@@ -1,4 +1,6 @@
-# ECO on the routed top: setup and hold repair on extracted parasitics, then an incremental route of the changed nets.
+# ECO on the routed top: setup and hold repair on extracted parasitics, then a route of the changed nets. Not in
+# the chain to GDS: in a session of its own the detailed router routes every net again over the wires already in
+# the database (flow/top.mk), so make top-eco runs it alone.
 #
 # Global-route repair works on estimated wires, and the extracted route reads hold some picoseconds worse at
 # the fast corner. The shift mode is not timed in the flow at all (its SDC times the ports against scan_clk at
@@ -10,7 +12,8 @@
 #          buffering only: no pin swap, gate cloning or buffer removal, so no existing net changes its cells),
 #          then hold repair;
 #   route  from eco/func.odb: the wires of every net on a new or resized cell are removed, fill goes back in,
-#          and global and detailed routing route those nets again; supply connections follow, in route/5_2_eco.odb.
+#          and global and detailed routing route those nets again; supply connections follow, in
+#          route/5_2_eco.odb.
 # In the repair steps only new and resized cells are legalized: every other cell is LOCKED around
 # detailed_placement. Their names are appended to eco/changed.txt, and the step stops if a cell was removed.
 # The final stage extracts the result and reports its timing.
