@@ -137,14 +137,22 @@ $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/stamps/scan
 TOP_LATENCY = $(foreach corner,slow fast,$(TOP_ABSTRACT_DIR)/atu_partition_$(corner)_latency.txt)
 
 $(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/scan.odb $(TOP_LATENCY) top-force
-	scripts/stamp.sh $@ $< flow/top/cts.tcl flow/top/corners.tcl flow/top/layers.tcl $(TOP_SDC) $(TOP_ABSTRACT) $(TOP_LATENCY)
+	scripts/stamp.sh $@ $< flow/top/cts.tcl flow/top/names.tcl flow/top/corners.tcl flow/top/layers.tcl $(TOP_SDC) $(TOP_ABSTRACT) $(TOP_LATENCY)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/stamps/cts
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/cts.log flow/top/cts.tcl
 
+# Hold repair under the shift constraints, in a session of its own.
+$(TOP_BUILD)/stamps/shift_hold: $(TOP_BUILD)/cts.odb top-force
+	scripts/stamp.sh $@ $< flow/top/shift_hold.tcl flow/top/names.tcl flow/top/corners.tcl $(TOP_SDC)
+
+$(TOP_BUILD)/route/5_0_shift_hold.odb: $(TOP_BUILD)/stamps/shift_hold
+	mkdir -p $(@D)
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/shift_hold.log flow/top/shift_hold.tcl
+
 # Global routing and its repair end on a database of their own, so that detailed routing can start again
 # from it.
-$(TOP_BUILD)/stamps/route: $(TOP_BUILD)/cts.odb top-force
+$(TOP_BUILD)/stamps/route: $(TOP_BUILD)/route/5_0_shift_hold.odb top-force
 	scripts/stamp.sh $@ $< flow/top/route.tcl flow/top/layers.tcl flow/top/route_setup.tcl flow/top/corners.tcl
 
 $(TOP_BUILD)/route/5_1_global.odb: $(TOP_BUILD)/stamps/route
@@ -152,7 +160,7 @@ $(TOP_BUILD)/route/5_1_global.odb: $(TOP_BUILD)/stamps/route
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/route.log flow/top/route.tcl
 
 $(TOP_BUILD)/stamps/detail_route: $(TOP_BUILD)/route/5_1_global.odb top-force
-	scripts/stamp.sh $@ $< flow/top/detail_route.tcl flow/top/layers.tcl flow/top/route_setup.tcl flow/top/corners.tcl
+	scripts/stamp.sh $@ $< flow/top/detail_route.tcl flow/top/names.tcl flow/top/layers.tcl flow/top/route_setup.tcl flow/top/corners.tcl
 
 $(TOP_BUILD)/route/5_route.odb: $(TOP_BUILD)/stamps/detail_route
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/detail_route.log flow/top/detail_route.tcl
@@ -173,7 +181,7 @@ $(TOP_BUILD)/route/5_2_eco.odb: $(TOP_BUILD)/stamps/eco
 	ECO_STEP=route $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_route.log flow/top/eco.tcl
 
 $(TOP_BUILD)/stamps/final: $(TOP_BUILD)/route/5_route.odb top-force
-	scripts/stamp.sh $@ $< flow/top/final.tcl flow/top/corners.tcl
+	scripts/stamp.sh $@ $< flow/top/final.tcl flow/top/names.tcl flow/top/corners.tcl
 
 $(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/stamps/final
 	mkdir -p $(@D)

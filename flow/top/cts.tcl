@@ -338,6 +338,8 @@ set_dont_use [get_lib_cells */$hold_cells]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+source flow/top/names.tcl
+rename_instance_nets $block
 write_db $build/cts.odb
 
 # REPORTS

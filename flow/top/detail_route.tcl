@@ -30,7 +30,12 @@ if {$markers} {
 write_db $build/route/5_route.odb
 
 # EXTRACTED TIMING
-# The kit has one set of extraction rules, and each corner reads the result.
+# The kit has one set of extraction rules, and each corner reads the result. A net that shares an instance's
+# name would read no parasitics from the SPEF.
+source flow/top/names.tcl
+if {[rename_instance_nets $block]} {
+  write_db $build/route/5_route.odb
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/route/5_route.spef

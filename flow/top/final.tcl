@@ -22,16 +22,9 @@ if {$open_pins} {
 }
 
 # NET NAMES
-# Verilog allows no net with the name of an instance in the same module, and the clock tree's own buffers and
-# delay buffers gave their nets their own names. Such a net takes a _net suffix.
-set renamed 0
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename [$net getName]_net
-    incr renamed
-  }
-}
-puts "nets renamed apart from instances: $renamed"
+# The clock tree stage renamed its nets already; nets added later are renamed here too.
+source flow/top/names.tcl
+rename_instance_nets $block
 
 # DATABASE, DEF AND NETLIST
 # Taps and fill have no function, so the netlist leaves them out.

@@ -1,4 +1,4 @@
-set stage_input cts.odb
+set stage_input route/5_0_shift_hold.odb
 source flow/top/route_setup.tcl
 set report [open $reports/route_timing.txt w]
 
@@ -39,11 +39,15 @@ report_corners $report
 flush $report
 
 # REPAIR AT GLOBAL ROUTE
+# The margins cover the loss from this stage's estimates to sign-off's extraction, measured on the layout of run
+# top-signoff-2 (flow of commit df50154): setup went from +8.8 ps here to -46.8 ps (SS, req_addr into the
+# request buffer), hold from +2.4 ps to -18.3 ps (FF, the serializer into the partitions' issue inputs). Those
+# repairs had margins of 20 and 10 ps.
 set hold_cells HB*xp67_ASAP7_75t_*
 repair_design
-repair_timing -setup -setup_margin 20 -repair_tns 100
+repair_timing -setup -setup_margin 40 -repair_tns 100
 unset_dont_use [get_lib_cells */$hold_cells]
-repair_timing -hold -hold_margin 10 -setup_margin 20
+repair_timing -hold -hold_margin 30 -setup_margin 20 -max_buffer_percent 40
 set_dont_use [get_lib_cells */$hold_cells]
 
 global_route -start_incremental
