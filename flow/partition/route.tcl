@@ -50,16 +50,18 @@ filler_placement [concat {*}[lmap vt {L R SL} {lmap cell $fill_cells {string cat
 check_placement -verbose
 
 # DETAILED ROUTE
+# The router writes its report even when it is empty, so a missing report is an error.
+file delete -force $build/reports/route_drc.rpt
 detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/route/maze.log -verbose 1
 global_connect
 check_supply_pins $block
 
-set markers 0
-if {[file exists $build/reports/route_drc.rpt]} {
-  set drc [open $build/reports/route_drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $drc]]
-  close $drc
+if {![file exists $build/reports/route_drc.rpt]} {
+  error "the detailed router wrote no report $build/reports/route_drc.rpt"
 }
+set drc [open $build/reports/route_drc.rpt]
+set markers [regexp -all -line {^violation type} [read $drc]]
+close $drc
 puts $report "\nDetailed route: $markers DRC markers"
 
 # The router's patches are lost in extraction, so the database is written before it.
