@@ -165,20 +165,16 @@ $(TOP_BUILD)/stamps/detail_route: $(TOP_BUILD)/route/5_1_global.odb top-force
 $(TOP_BUILD)/route/5_route.odb: $(TOP_BUILD)/stamps/detail_route
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/detail_route.log flow/top/detail_route.tcl
 
-# The ECO (setup and hold repair on the extracted route, then a route of the changed nets) stands outside the
-# chain to GDS: its route step, in a session of its own, routes every net again over the wires already there
-# (1.24 million router markers at 10% of the first iteration in a trial on the rebuilt top), so the final stage
-# reads the detailed route itself. make top-eco runs it alone.
+# The ECO (setup and hold repair on the extracted route, then a route of the changed nets) runs on the detailed
+# route in a session of its own.
 .PHONY: top-eco
 top-eco: $(TOP_BUILD)/route/5_2_eco.odb
 
 $(TOP_BUILD)/stamps/eco: $(TOP_BUILD)/route/5_route.odb top-force
-	scripts/stamp.sh $@ $< flow/top/eco.tcl flow/top/layers.tcl flow/top/route_setup.tcl flow/top/corners.tcl $(TOP_SDC)
+	scripts/stamp.sh $@ $< flow/top/eco.tcl flow/top/names.tcl flow/top/layers.tcl flow/top/route_setup.tcl flow/top/corners.tcl $(TOP_SDC)
 
 $(TOP_BUILD)/route/5_2_eco.odb: $(TOP_BUILD)/stamps/eco
-	ECO_STEP=shift $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_shift.log flow/top/eco.tcl
-	ECO_STEP=func $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_func.log flow/top/eco.tcl
-	ECO_STEP=route $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_route.log flow/top/eco.tcl
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco.log flow/top/eco.tcl
 
 $(TOP_BUILD)/stamps/final: $(TOP_BUILD)/route/5_route.odb top-force
 	scripts/stamp.sh $@ $< flow/top/final.tcl flow/top/names.tcl flow/top/corners.tcl
