@@ -1,6 +1,6 @@
 # PROJECT CHECKS
 # Each check must first reject its bad input from tests/cases and then pass the design.
-.PHONY: check-four-state check-scan-partition check-flat-timing check-scan-top check-slvt
+.PHONY: check-four-state check-scan-partition check-flat-timing check-scan-top check-slvt check-wells
 
 check-four-state:
 	scripts/four_state_sim.sh --self-test
@@ -41,3 +41,17 @@ check-slvt:
 	$(SLVT_CHECK) > build/checks/slvt.log 2>&1 || { cat build/checks/slvt.log; exit 1; }
 	grep "^SLVT" build/checks/slvt.log
 	grep -q "^SLVT SHARE PASS" build/checks/slvt.log
+
+# N-WELL TAPS
+# Every merged n-well of the top's GDS must hold a tap cell. The check must first fail on the same GDS with the
+# tap cells of one row segment inside u_partition_7 left out.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+WELLS_CHECK = $(KLAYOUT_PYTHON) scripts/check_wells.py $(TOP_BUILD)/final/6_final.gds
+
+check-wells:
+	mkdir -p build/checks
+	if $(WELLS_CHECK) --ignore-taps 481,215,514,256 > build/checks/wells_bad.log 2>&1; then \
+	  echo "the wells check passed with the taps of one row segment left out"; exit 1; \
+	fi
+	grep "^WELLS FAIL: [0-9]* n-wells hold no tap cell" build/checks/wells_bad.log
+	$(WELLS_CHECK)

@@ -53,6 +53,7 @@ layout_track() {
   step top-scan make check-scan-top
   step flat-timing make check-flat-timing
   step slvt make check-slvt
+  step wells make check-wells
   step four-state make check-four-state
 }
 rm -f "$log_dir"/track.*

@@ -131,7 +131,7 @@ line `N passed, M failed`.
 | `make partition-final` | `atu_partition` through clock tree, routing and GDS, with its hand-off views |
 | `make top-place` | `atu` from RTL and the partition abstract to a placed database |
 | `make top-final TOP_VIEWS=build/atu_partition/views` | the top's scan chains, clock tree, routing and GDS on the routed partition's views (`TOP_ROUTE_ITERATIONS=N` stops the router early and keeps its markers) |
-| `make top-eco TOP_VIEWS=build/atu_partition/views` | setup and hold repair on the extracted route and a route of the changed nets; outside the chain to GDS, since its routing step routes every net again |
+| `make top-eco TOP_VIEWS=build/atu_partition/views` | setup and hold repair on the extracted route and a route of the changed nets, in one session; outside the chain to GDS, not yet run on the top |
 | `make signoff` | every level to GDS, then `signoff run` on each and the project's own checks in three tracks side by side; hours, outside CI (not yet run end to end) |
 | `make ir-partition`, `make ir-top` | static IR drop of each routed level at 1.25 times both virus loads, with maps |
 | `make check-floorplan`, `make check-top-floorplan` | floorplan and scan targets of the placed levels |
@@ -139,6 +139,7 @@ line `N passed, M failed`.
 | `make check-scan-partition`, `make check-scan-top` | shift simulation through the partition's four chains and the top's sixteen |
 | `make check-slvt` | SLVT share of both levels' final databases and of the whole design |
 | `make check-flat-timing` | flat timing, skew and insertion delay across the hierarchy |
+| `make check-wells` | every merged n-well of the top's GDS holds a tap cell (stands in for sign-off's lvs `wells` item, see `signoff/pending`) |
 | `make cases` | vectors and expected results from the reference model |
 | `make model` | Murphi models of the pass protocol and the bank pipeline (needs `rumur`) |
 
