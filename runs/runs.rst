@@ -159,6 +159,16 @@ placement, the routability estimate's global route). Area is the die.
      - 0
      - 0 router markers; drc: M7.W.2 on the grid's 102 M7 straps
      - 578.88 x 289.44 = 167,551
+   * - ``top-signoff-3``
+     - atu, shift hold stage, tie cells, 0.544 um M7 straps
+     - c0efc68
+     - GDS; whole sign-off run (21 checks pass)
+     - -27.8 (sign-off)
+     - -583
+     - met in every mode (sign-off)
+     - 0
+     - 0 router markers; drc not finished (machine stopped)
+     - 578.88 x 289.44 = 167,551
 
 Records:
 
@@ -187,5 +197,8 @@ Records:
 - ``top_signoff_2.rst``: the rebuilt top's whole sign-off run, its own IR
   check with maps, why the ECO left the chain, and the first try of
   ``make signoff``
+- ``top_signoff_3.rst``: the shift hold stage and the renamed nets, the
+  top's third whole sign-off run, the lvs wells item read against the GDS,
+  and the ECO trial on the partition
 
 Short report excerpts of the newest runs are in ``excerpts/``.

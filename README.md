@@ -10,26 +10,25 @@ project's own OpenROAD Tcl stages.
 
 ![Routed top level](doc/images/atu_route.png)
 
-The top level routed clean (run `top-route-3`, flow of commit c916dae; run
-`top-signoff-2` at df50154 repeated it exactly and took it to GDS): eight partitions in two rows around the spine of top logic,
-request and return pins on the west edge, APB and scan pins at the south edge
-of the middle channel, clock at the southwest corner.
+The top level routed clean (run `top-signoff-3`, flow of commit c0efc68):
+eight partitions in two rows around the spine of top logic, request and
+return pins on the west edge, APB and scan pins at the south edge of the
+middle channel, clock at the southwest corner.
 
 ## Targets and results
 
 The design is **not signed off**. The partition is: its rebuilt database gave
 SIGNOFF PASS in a whole run at commit ab9f967 (`runs/partition_final_2.rst`),
 and again on the same database in the first try of `make signoff`
-(`runs/top_signoff_2.rst`). The top, rebuilt with the scan stitching fix and
-routed clean, has been through a whole sign-off run on its GDS (run
-`top-signoff-2`, layout from the flow of commit df50154, figures below from
-that run unless named otherwise). Gatesim, equiv, rtl, structure, crossings,
-routing, power, parasitics, exceptions and constrained now pass (equiv, rtl
-and crossings after configuration entries, in runs with `--only` on the same
-layout); slack, electrical, clocks, IR drop, drc (the grid's M7 straps) and lvs
-(untapped n-wells inside one partition) are open. The layout has no
-post-route ECO: the ECO's routing step routes every net again, so it is out
-of the chain to GDS.
+(`runs/top_signoff_2.rst`). The top, rebuilt with a shift hold repair stage,
+a tie cell for each tie load and narrower M7 straps, and routed clean, has
+been through its third whole sign-off run (run `top-signoff-3`, layout from
+the flow of commit c0efc68, figures below from that run unless named
+otherwise). Hold now passes in every mode, and 21 checks pass; slack (setup
+-27.8 ps at the request ports), electrical, clocks, IR drop and lvs are open,
+lvs on an item that flags tapped n-wells (`make check-wells` stands in).
+The run's drc check did not finish: the machine stopped while it was at 86 of
+337 windows, so the top's drc result on this layout is not known. No post-route ECO has run on the top.
 `signoff/pending` lists every known miss. Bench figures are from the
 partition's sign-off run; the other figures name their run in `runs/runs.rst`.
 
@@ -37,22 +36,22 @@ partition's sign-off run; the other figures name their run in `runs/runs.rst`.
 |---|---|---|---|
 | Core clock, setup at SS, partition | 1.25 ns, slack >= 0 | +6.1 ps (sign-off, all modes) | `partition-final-2` |
 | Hold at SS and FF, partition | >= 0 | +5.9 ps at FF, +31.1 ps at SS (sign-off) | `partition-final-2` |
-| Core clock, top | 1.25 ns | sign-off: setup -46.8 ps at SS, hold -18.3 ps at FF (func); shift hold -176.1 ps at SS on one crossing, shift output hold -79.9 ps (open) | `top-signoff-2` |
+| Core clock, top | 1.25 ns | sign-off: setup -27.8 ps at SS (func and mbist, 56 endpoints); hold met in every mode at SS and FF (open) | `top-signoff-3` |
 | Throughput, FP32-add power virus | >= 8 lane-atomics a cycle | 8.000 | bench `workload` |
 | Throughput, alternating FP32 and integer add | >= 8 | 8.000 | bench `stride` |
 | Return latency, no bank conflict | <= 14 cycles | 11 (compare-and-swap from its first beat), 10 one-beat | bench `latency` |
 | 16 non-returning lanes on one word | ceil(16/N) passes | 8 passes at N = 2 | bench `same_word` |
 | Partition size | about 27,000 cells | 25,855 synthesized, 29,849 placed and routed | `partition-final-2` |
-| Top size | about 16,000 cells of its own | 23,913 synthesized, 42,286 routed (open: `top_size`) | `runs/top_signoff_1.rst` |
-| Whole design | about 232,000 cells as placed | 281,022 (top and eight partitions) | `make check-slvt` at 1183e31 on the `partition-final-2` and `top-signoff-1` databases |
-| SLVT share | <= 25% of cells | partition 2.01%, top 9.00%, whole design 3.06% | `make check-slvt` at 1183e31, as above |
+| Top size | about 16,000 cells of its own | 23,913 synthesized, 48,350 routed (open: `top_size`) | `top-signoff-3` |
+| Whole design | about 232,000 cells as placed | 287,086 (top and eight partitions) | `make check-slvt` on the `partition-final-2` and `top-signoff-3` databases |
+| SLVT share | <= 25% of cells | partition 2.01%, top 7.89%, whole design 3.00% | `make check-slvt`, as above |
 | Partition utilization | 54% | 53.8% at the floorplan, 57.8% routed | `partition-final-2` |
 | Top channels | <= 12 um | 11.664 um | `make check-top-floorplan` in the CI dry run at c916dae |
 | Port budgets, modes | req 0.5 ns, ret 0.625 ns, APB 4.0 ns, scan 5.0 ns; func, shift, mbist | partition: met in all modes in sign-off | `partition-final-2` |
-| Clock skew, insertion | <= 100 ps; <= 595 ps from the corner pin | partition 41.5 ps, 203 ps; flat over both levels from the clk pin, extracted: skew 320 ps (SS) and 302 ps (FF), insertion 1,007 ps at SS (open: `top_skew`) | `partition-final-2`; `make check-flat-timing` at 1183e31 on the `top-signoff-1` layout |
+| Clock skew, insertion | <= 100 ps; <= 595 ps from the corner pin | partition 41.5 ps, 203 ps; flat over both levels from the clk pin, extracted: skew 239.6 ps (SS) and 236.1 ps (FF), insertion 874.9 ps at SS (open: `top_skew`) | `partition-final-2`; `make check-flat-timing` on the `top-signoff-3` layout |
 | Static IR drop, partition | 0.6% at the workload (sign-off); 0.75% at 1.25 x the worse virus load (own check) | 0.340% (sign-off); 0.426% (own check, FP32-add load, VSS) | `partition-final-2`, `make ir-partition` at ab9f967 |
-| Static IR drop, top | 1.8% (sign-off); 2.25% at 1.25 x (own check) | sign-off 2.42% (VDD) and 2.85% (VSS); own check 3.47% and 4.17% at 1.25 x the FP32-add load, 3.00% and 3.01% at 1.25 x March C- (open) | `top-signoff-2` |
-| Routing DRC | 0 markers, decks clean | partition 0, drc and lvs pass; top 0 router markers, drc one rule (M7.W.2 on the grid's 102 M7 straps), lvs no shorts but 2,112 untapped n-wells inside `u_partition_7` (open) | `partition-final-2`, `top-signoff-2` |
+| Static IR drop, top | 1.8% (sign-off); 2.25% at 1.25 x (own check) | sign-off 2.63% (VDD) and 3.20% (VSS); own check 3.30% and 4.00% at 1.25 x the FP32-add load, March C- not reported (the machine stopped) (open) | `top-signoff-3` |
+| Routing DRC | 0 markers, decks clean | partition 0, drc and lvs pass; top 0 router markers, drc not finished on this layout (M7.W.2 on the straps in `top-signoff-2`); lvs no shorts or opens, `wells` open on tapped n-wells inside `u_partition_7`, own n-well check passes | `partition-final-2`, `top-signoff-3` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 86.7% and 75.0% | `partition-final-2` |
 
 ## Status
@@ -74,44 +73,46 @@ Closed:
   its hand-off views: LEF, Liberty for each corner written one corner a session
   from an SDC without a driving cell, its clock latency for each corner,
   netlist, SPEF, SDC and GDS (`make partition-final`).
-- The top's function and structure on its clean route (run `top-signoff-2`):
+- The top's function and structure on its clean route (run `top-signoff-3`):
   the bench on the final netlist (gatesim), equivalence with the synthesized
   netlist and with the RTL, structure, clock-domain crossings, routing,
-  power, parasitics, exceptions and constrained endpoints pass in sign-off.
+  power, parasitics, exceptions and constrained endpoints pass in sign-off,
+  and hold passes in every mode at both corners.
 - The project's own checks, each seen to fail on its bad input: floorplan and
   scan targets of both levels, four-state simulation, scan shift through the
   partition's chains and through the top's 16 chains, SLVT share, static IR
-  drop of both levels for both virus loads with maps, and flat timing, skew and
-  insertion delay across the hierarchy. Their figures stand in the table above
-  or in `signoff/pending`.
+  drop of both levels for both virus loads with maps, flat timing, skew and
+  insertion delay across the hierarchy, and the top's n-well taps. Their
+  figures stand in the table above or in `signoff/pending`.
 
 Open (each in `signoff/pending`):
 
-- Top timing without a post-route ECO (`runs/top_signoff_2.rst`): the ECO's
-  repair steps work on the extracted route (setup -23.2 to +5.6 ps in a
-  trial), but its routing step, in a session of its own, routes every net
-  again, so a repair after detailed routing needs the router's own session.
-- Top electrical: one tie cell drove 393 buffers (2.68 ns of slew); the
-  placement stage now gives each tie load its own tie cell, not yet built.
-- Top drc: the grid's 1.088 um M7 straps break the widest-M7 rule; the grid
-  now draws 0.544 um straps at half the pitch, not yet built. Top lvs: 2,112
-  untapped n-wells inside one partition, not yet read further.
-- Top clock port registers: 142 of 2,314 over 62.5 ps from the mean at FF.
-- Top clock: skew and insertion delay (groups meet near 680 ps at SS with
-  placement parasitics, after the first trunk buffer moved beside the clock
-  mux, against 595 ps flat including the partition's own 177 ps).
-- Top IR drop: 2.42% and 2.85% at the workload in sign-off against 1.8%,
+- Top setup at the request ports, -27.8 ps at SS (`runs/top_signoff_3.rst`):
+  hold cells on a request port's net ahead of its input buffer also delay the
+  same-dword compare. The post-route ECO now runs in one session and puts fill
+  back only after its route; a trial on the routed partition stopped after
+  four router iterations on a net it had not touched, and it has not run on
+  the top.
+- Top electrical: 159 pins over the slew limit at SS (the serializer's select
+  drivers, the scan enable tree).
+- Top clocks: 4 clock pins over 60 ps of slew at TT, and 180 of 2,314 port
+  registers over 62.5 ps from the mean at FF.
+- Top clock: insertion 875 ps and skew 240 ps flat, against 595 ps and
+  100 ps.
+- Top IR drop: 2.63% and 3.20% at the workload in sign-off against 1.8%,
   hottest at the spine's west end.
-- Flat timing across the hierarchy: the check runs on both final netlists
-  with their SPEF and fails (func setup -50.4 ps at SS, hold -15.7 ps at FF,
-  flat insertion 1,007 ps and skew 320 ps at SS, on the layout with cut flop
-  outputs).
+- Top lvs: the `wells` item flags n-wells inside `u_partition_7` that hold
+  tap cells in the GDS, while the same layout in `u_partition_5` passes; the
+  row is marked `tool:`, and `make check-wells` stands in.
+- Top drc: the check of run `top-signoff-3` was cut off at 86 of 337 windows;
+  the M7.W.2 fault of `top-signoff-2` (1.088 um straps) should be gone with
+  the 0.544 um straps, which no finished drc run has yet read.
+- Flat timing across the hierarchy: func setup -131.2 ps at SS from the
+  serializer into a partition, which the partition's view hides.
 - The top is 49% over its size estimate, and the locked planned sizes are
   twice the requirements' estimates.
-- `make signoff` has not yet run end to end: its first try stopped when a
-  check without the partition views began to rebuild the top (fixed since).
-- The partition's routing stage counts a missing router report as no markers
-  (the top's stage makes it an error); changing it rebuilds the partition.
+- `make signoff` has not yet run end to end (its build steps alone take about
+  four hours).
 
 ## Using the repository
 
