@@ -15,3 +15,17 @@ foreach corner $corners {
   }
   read_liberty -corner $corner $::env(TOP_ABSTRACT_DIR)/atu_partition_$corner.lib
 }
+
+# SLACK BY CORNER
+proc report_corners {channel} {
+  puts $channel [format "%-8s %14s %14s %14s %14s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+  foreach corner $::corners {
+    set scene [sta::find_scene $corner]
+    set figures {}
+    foreach side {max min} {
+      lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+    }
+    puts $channel [format "%-8s %11.1f ps %11.1f ps %11.1f ps %11.1f ps" $corner {*}$figures]
+  }
+}

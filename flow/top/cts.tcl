@@ -305,19 +305,6 @@ read_sdc flow/constraints/atu_func.sdc
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
-proc report_corners {channel} {
-  puts $channel [format "%-8s %14s %14s %14s %14s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
-  foreach corner $::corners {
-    set scene [sta::find_scene $corner]
-    set figures {}
-    foreach side {max min} {
-      lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
-        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
-    }
-    puts $channel [format "%-8s %11.1f ps %11.1f ps %11.1f ps %11.1f ps" $corner {*}$figures]
-  }
-}
-
 set report [open $reports/cts_timing.txt w]
 puts $report "After the tree, before repair (func constraints, scan_en free, placement parasitics)"
 report_corners $report

@@ -42,12 +42,17 @@ flush $report
 # The margins cover the loss from this stage's estimates to sign-off's extraction, measured on the layout of run
 # top-signoff-2 (flow of commit df50154): setup went from +8.8 ps here to -46.8 ps (SS, req_addr into the
 # request buffer), hold from +2.4 ps to -18.3 ps (FF, the serializer into the partitions' issue inputs). Those
-# repairs had margins of 20 and 10 ps.
+# repairs had margins of 20 and 10 ps. In run top-signoff-3 setup repair here reached +44.4 ps, hold repair
+# with a setup margin of 20 ps and legalization left +5.6 ps, and the extracted route read -38.8 ps on the same
+# request port paths, so hold repair now keeps 45 ps of setup slack. The slew margin answers the 159 pins over
+# the slew limit at SS in that run's sign-off, up to 449 ps on the serializer's select nets, which this stage's
+# estimate had passed. The setup margin grows from 40 to 55 ps by the same run's loss from this stage to the
+# extracted route.
 set hold_cells HB*xp67_ASAP7_75t_*
-repair_design
-repair_timing -setup -setup_margin 40 -repair_tns 100
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 55 -repair_tns 100
 unset_dont_use [get_lib_cells */$hold_cells]
-repair_timing -hold -hold_margin 30 -setup_margin 20 -max_buffer_percent 40
+repair_timing -hold -hold_margin 30 -setup_margin 45 -max_buffer_percent 40
 set_dont_use [get_lib_cells */$hold_cells]
 
 global_route -start_incremental

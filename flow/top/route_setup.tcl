@@ -19,19 +19,6 @@ if {![info exists defer_constraints]} {
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 
-proc report_corners {channel} {
-  puts $channel [format "%-8s %14s %14s %14s %14s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
-  foreach corner $::corners {
-    set scene [sta::find_scene $corner]
-    set figures {}
-    foreach side {max min} {
-      lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
-        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
-    }
-    puts $channel [format "%-8s %11.1f ps %11.1f ps %11.1f ps %11.1f ps" $corner {*}$figures]
-  }
-}
-
 # Fill of the top's rows, decap cells first, in every flavour. It goes in before detailed routing, because the
 # decap cells carry M1 shapes that the router must see.
 proc place_fill {} {

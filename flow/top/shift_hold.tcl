@@ -24,19 +24,6 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-proc report_corners {channel} {
-  puts $channel [format "%-8s %14s %14s %14s %14s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
-  foreach corner $::corners {
-    set scene [sta::find_scene $corner]
-    set figures {}
-    foreach side {max min} {
-      lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
-        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
-    }
-    puts $channel [format "%-8s %11.1f ps %11.1f ps %11.1f ps %11.1f ps" $corner {*}$figures]
-  }
-}
-
 set report [open $reports/shift_hold.txt w]
 puts $report "Shift constraints, placement parasitics, before repair"
 report_corners $report
