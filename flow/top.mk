@@ -1,6 +1,6 @@
 # TOP LEVEL
 TOP_BUILD = build/atu
-TOP_THREADS = 6
+TOP_THREADS = 12
 
 # Every RTL file but the partition's own, which enters as its abstract.
 TOP_RTL = $(filter-out rtl/atu_partition.sv,$(sort $(wildcard rtl/*.sv)))
