@@ -29,26 +29,22 @@ track() {
   ) > "$log_dir/track.$name.log" 2>&1 &
 }
 
-# BUILDS
-# Every level to GDS, the partition first, since the top reads its views and layout.
-step partition-final make partition-final
-step top-final make top-final
-
-# SIGN-OFF AND THE PROJECT'S CHECKS
-# Three tracks side by side: each level's sign-off run followed by its IR check, which reads that run's power
-# table, and the checks that need only the built layouts. The top's run gets most of the cores, since its drc
-# check (337 windows, about 3.8 core-minutes each) is the longest step.
+# BUILDS AND CHECKS
+# The partition is built first, since the top reads its views and layout. Its sign-off run, IR check and own
+# layout checks then run in the background on 3 cores while the top builds on 12, and the top's tracks follow
+# its GDS. The top's run gets most of the cores, since its drc check (337 windows, about 3.8 core-minutes each)
+# is the longest step.
 partition_track() {
   step partition-signoff signoff_pass 3 signoff/atu_partition.toml
   step partition-ir make ir-partition
+  step partition-floorplan make check-floorplan
+  step partition-scan make check-scan-partition
 }
 top_track() {
   step top-signoff signoff_pass 11 signoff/atu.toml
   step top-ir make ir-top
 }
 layout_track() {
-  step partition-floorplan make check-floorplan
-  step partition-scan make check-scan-partition
   step top-floorplan make check-top-floorplan
   step top-scan make check-scan-top
   step flat-timing make check-flat-timing
@@ -57,7 +53,9 @@ layout_track() {
   step four-state make check-four-state
 }
 rm -f "$log_dir"/track.*
+step partition-final make partition-final
 track partition partition_track
+step top-final make top-final
 track top top_track
 track layout layout_track
 wait
