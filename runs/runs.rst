@@ -169,6 +169,17 @@ placement, the routability estimate's global route). Area is the die.
      - 0
      - 0 router markers; drc not finished (machine stopped)
      - 578.88 x 289.44 = 167,551
+   * - ``make-signoff-1``
+     - both levels rebuilt from an empty folder by ``make signoff``
+     - 175d79b
+     - GDS of both levels; whole sign-off runs (partition SIGNOFF PASS; top
+       open on slack, electrical, clocks, ir, lvs, record)
+     - +7.7 (partition); -70.2 (top, sign-off)
+     - 0 (partition); -2,690 (top)
+     - +5.3 (partition, FF); -9.6 (top, shift, FF)
+     - 0
+     - 0 router markers; drc passes at both levels (top: 337 of 1,682 windows)
+     - 578.88 x 289.44 = 167,551
 
 Records:
 
@@ -200,5 +211,10 @@ Records:
 - ``top_signoff_3.rst``: the shift hold stage and the renamed nets, the
   top's third whole sign-off run, the lvs wells item read against the GDS,
   and the ECO trial on the partition
+- ``make_signoff_1.rst``: both levels rebuilt from an empty folder, the
+  partition signed off again, the top's fourth whole sign-off run, and the
+  own checks on its layout
+- ``top_cts_4.rst``: clock tree trials on the stray leaf clusters of the
+  top's register tree, judged at global route
 
 Short report excerpts of the newest runs are in ``excerpts/``.
