@@ -119,9 +119,6 @@ The whole run took 67 minutes on 11 cores, most of it drc (337 of the die's
        TT and 217 at FF (worst ``u_return/ret_data[294]``, 99.5 ps at FF);
        5 clock pins over 60 ps of slew at TT (worst 95.3 ps,
        ``u_serializer/issue_select[143]``).
-       These are the first run's figures; its clocks check may have read
-       the placed partition's view, and the rerun of that check had not
-       finished when this record was written.
    * - ir
      - open
      - VDD 2.64% (18.5 mV at a hold cell at 5.5 um, 101.5 um), VSS 3.22%
@@ -148,8 +145,8 @@ in the folder that the sign-off run was reading. It was stopped after 14
 minutes, before the clock tree stage; the abstract was copied back from the
 routed views (each file compared equal), and the checks that read the
 abstract while it was wrong (clocks, constrained, sdc, power and ir) were run
-again in a folder of their own. The second run's power and ir checks gave
-the same figures as the first. The final databases, the GDS and the routed databases
+again in a folder of their own (``build/signoff/atu-rerun``, 3 cores). The
+second run gave the same result and figures as the first for each of them. The final databases, the GDS and the routed databases
 were not touched, but the top's earlier stages in ``build/atu`` now hold that
 partial rebuild, so the next ``make top-final`` starts from synthesis. The IR
 checks now read the final databases as they stand (commit aeb5099).
