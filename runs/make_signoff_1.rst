@@ -142,14 +142,16 @@ The own IR step was first started through ``make ir-top`` without the routed
 views named. Its prerequisite, the top's final database, made make write the
 top's abstract from the placed partition and rebuild the top from synthesis
 in the folder that the sign-off run was reading. It was stopped after 14
-minutes, before the clock tree stage; the abstract was copied back from the
-routed views (each file compared equal), and the checks that read the
-abstract while it was wrong (clocks, constrained, sdc, power and ir) were run
-again in a folder of their own (``build/signoff/atu-rerun``, 3 cores). The
-second run gave the same result and figures as the first for each of them. The final databases, the GDS and the routed databases
-were not touched, but the top's earlier stages in ``build/atu`` now hold that
-partial rebuild, so the next ``make top-final`` starts from synthesis. The IR
-checks now read the final databases as they stand (commit aeb5099).
+minutes, in its clock tree stage, before that stage wrote a database. The
+abstract was copied back from the routed views (each file compared equal),
+and the checks that may have read it while it was wrong (clocks,
+constrained, sdc, power and ir) were run again in a folder of their own
+(``build/signoff/atu-rerun``, 3 cores). The second run gave the same result
+and figures as the first for each of them. The final and routed databases
+and the GDS were not touched, but the top's earlier stages in ``build/atu``
+now hold that partial rebuild, so the next ``make top-final`` starts from
+synthesis. The IR checks now read the final databases as they stand (commit
+aeb5099).
 
 Own checks
 ----------
