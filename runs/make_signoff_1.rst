@@ -168,7 +168,10 @@ Each check first failed on its bad input, as it must.
   3.01% in the whole design.
 - ``make check-wells``: passes; 3,011 n-wells, 19,811 taps, none untapped.
 - ``make check-four-state``: passes (368 cycles, no unknown control output).
-- ``make check-top-floorplan``: passes.
+- ``make check-top-floorplan``: passed, but on the wrong database. It ran
+  after the stopped rebuild described above had rewritten
+  ``build/atu/place.odb`` from the placed partition's abstract, so this run's
+  own placement was not checked.
 - ``scripts/ir_drop.sh --level atu --limit 2.25`` with the sign-off run's
   power table: fails. At 1.25 times the FP32-add load, VDD 3.31% and VSS
   4.03%; at 1.25 times March C-, VDD 3.07% and VSS 2.87%; all four maps in

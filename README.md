@@ -27,7 +27,8 @@ open, lvs on an item that flags tapped n-wells (`make check-wells` stands in).
 The top's drc check now passes (337 of the die's 1,682 windows), and so does
 the levels check. No post-route ECO has run on the top.
 `signoff/pending` lists every known miss. Bench figures are from the
-partition's sign-off run; the other figures name their run in `runs/runs.rst`.
+partition's sign-off run in `make-signoff-1`; the other figures name their run
+in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -43,7 +44,7 @@ partition's sign-off run; the other figures name their run in `runs/runs.rst`.
 | Whole design | about 232,000 cells as placed | 288,503 (top and eight partitions) | `make check-slvt`, `make-signoff-1` |
 | SLVT share | <= 25% of cells | partition 2.01%, top 7.79%, whole design 3.01% | `make check-slvt`, as above |
 | Partition utilization | 54% | 54.2% at the floorplan, 57.8% routed | `make-signoff-1` |
-| Top channels | <= 12 um | 11.664 um | `make check-top-floorplan`, `make-signoff-1` |
+| Top channels | <= 12 um | 11.664 um | `make check-top-floorplan` in the CI dry run at c916dae; the floorplan script is unchanged since |
 | Port budgets, modes | req 0.5 ns, ret 0.625 ns, APB 4.0 ns, scan 5.0 ns; func, shift, mbist | partition: met in all modes in sign-off | `make-signoff-1` |
 | Clock skew, insertion | <= 100 ps; <= 595 ps from the corner pin | partition 41.1 ps, 202.7 ps; flat over both levels from the clk pin, extracted: skew 288.3 ps (SS) and 281.0 ps (FF), insertion 931.8 ps at SS (open: `top_skew`) | `make-signoff-1`; `make check-flat-timing` on its layout |
 | Static IR drop, partition | 0.6% at the workload (sign-off); 0.75% at 1.25 x the worse virus load (own check) | 0.341% (sign-off); 0.426% (own check, FP32-add load, VSS) | `make-signoff-1` |
