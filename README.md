@@ -114,7 +114,8 @@ Open (each in `signoff/pending`):
   twice the requirements' estimates.
 - `make signoff` has not yet run end to end in one invocation: the top's
   build takes 3.5 hours on 12 threads, and its scan check, which did not run
-  on this layout, about 2 hours.
+  on this layout, about 2 hours. The top floorplan check read another
+  placement in that run, so it is not counted for this layout either.
 
 ## Using the repository
 
