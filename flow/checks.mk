@@ -16,9 +16,16 @@ SCAN_TOP_ODB ?= $(TOP_BUILD)/final/6_final.odb
 SCAN_PARTITION_ODB ?= $(PARTITION_BUILD)/final/6_final.odb
 SCAN_TOP_MODE = --partition $(SCAN_PARTITION_ODB) --clock scan_clk --set scan_mode=1 --set scan_en=1 --set mbist_mode=0
 
+# The self-test and the real run each take about an hour in Icarus at the top, so they run side by side, each in
+# a work folder of its own, and both must pass.
 check-scan-top:
-	scripts/scan_shift_sim.sh --self-test $(SCAN_TOP_MODE) $(SCAN_TOP_ODB)
-	scripts/scan_shift_sim.sh $(SCAN_TOP_MODE) $(SCAN_TOP_ODB)
+	mkdir -p build/checks
+	scripts/scan_shift_sim.sh --self-test $(SCAN_TOP_MODE) $(SCAN_TOP_ODB) > build/checks/scan_top_self_test.log 2>&1 & \
+	self_test=$$!; \
+	scripts/scan_shift_sim.sh $(SCAN_TOP_MODE) $(SCAN_TOP_ODB); status=$$?; \
+	wait $$self_test; self_test_status=$$?; \
+	cat build/checks/scan_top_self_test.log; \
+	[ $$self_test_status -eq 0 ] && [ $$status -eq 0 ]
 
 # Both levels' final netlists and SPEF are read as they stand, for the same reason.
 FLAT_TIMING = scripts/flat_timing.sh --top-netlist $(TOP_BUILD)/final/6_final.v --top-spef $(TOP_BUILD)/final/6_final.spef \

@@ -89,17 +89,32 @@ set sinks [lmap iterm [$core_clock getITerms] {
 # The first trunk buffer stands beside the mux, whose AO21x2 had driven 95 um of wire to the next one with
 # 143 ps of slew, and so cost that buffer 118 ps at SS. Beside it, the partitions' clock pins arrive 49 ps
 # earlier (placement parasitics, SS).
+# The trunk ends one stage short of the centre: a last buffer there had only driven the partition and register
+# roots beside itself, one stage of about 30 ps for nothing (runs/top_cts_4.rst, trial A).
 set trunk_nets {}
 set previous [clock_buffer $block $trunk_buffer clock_trunk_0 $core_clock $mux_x $mux_y]
 lappend trunk_nets $previous
-for {set i 1} {$i <= $trunk_count} {incr i} {
+for {set i 1} {$i < $trunk_count} {incr i} {
   set x [expr {$mux_x + $i * double($centre_x - $mux_x) / $trunk_count}]
   set previous [clock_buffer $block $trunk_buffer clock_trunk_$i $previous $x $centre_y]
   lappend trunk_nets $previous
 }
 set trunk_tap $previous
-puts [format "clock trunk: %d buffers over %.1f um to (%.1f, %.1f) um" $trunk_count $trunk_length \
+puts [format "clock trunk: %d buffers over %.1f um towards (%.1f, %.1f) um" [llength $trunk_nets] $trunk_length \
   [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]
+
+# The trunk's wires, and the clock's from the pin to the mux, are twice the default width and spacing on the
+# clock layers. At global route of trial B (runs/top_cts_4.rst) the first trunk wire, 97 um on default width,
+# took 59 ps at FF with 196 ps of slew at the next buffer's input. Every branch shares the trunk, so this moves
+# all arrivals alike.
+create_ndr -name clock_trunk -width {M4 *2 M5 *2 M6 *2 M7 *2} -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
+set clock_port_net [$block findNet clk]
+if {$clock_port_net eq "NULL"} {
+  error "no net clk"
+}
+foreach net [concat [list $clock_port_net $core_clock] $trunk_nets] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
 
 # CLOCK GATES
 # Each clock gate takes its clock from the nearest trunk stage, ahead of the register tree, so that its own tree
@@ -139,18 +154,48 @@ dict for {stage pins} $gate_pins {
   }
 }
 
-# REGISTER ROOT
-# The core clock mux drives the first trunk buffer alone, and the ungated registers hang on a root of their
-# own at the trunk tap.
-set register_root [clock_buffer $block $trunk_buffer clock_registers $trunk_tap $centre_x $centre_y]
+# PORT REGISTERS
+# Sign-off holds the registers on the request and return ports within 62.5 ps of the mean arrival of all the
+# top's registers. On the shared register tree of run make-signoff-1, 217 of 2,314 were further off at FF, the
+# return registers late. The ungated ones therefore get a tree of their own, which the balance below brings to
+# the others' arrival as a whole.
+set port_registers [dict create]
+foreach cell [concat \
+    [get_fanout -from [get_ports req_* -filter "direction == input"] -endpoints_only -only_cells] \
+    [get_fanin -to [get_ports {req_ready ret_*}] -startpoints_only -only_cells]] {
+  dict set port_registers [[sta::sta_to_db_inst $cell] getName] 1
+}
+set port_sinks {}
+set other_sinks {}
 foreach iterm $register_sinks {
+  if {[dict exists $port_registers [[$iterm getInst] getName]]} {
+    lappend port_sinks $iterm
+  } else {
+    lappend other_sinks $iterm
+  }
+}
+puts "port registers: [dict size $port_registers] cells on the request and return ports, [llength $port_sinks] ungated"
+if {[llength $port_sinks] < 100} {
+  error "only [llength $port_sinks] ungated port registers found"
+}
+
+# REGISTER ROOTS
+# The core clock mux drives the first trunk buffer alone, and the ungated registers hang on roots of their own
+# at the centre, the port registers on one and the rest on the other.
+set register_root [clock_buffer $block $trunk_buffer clock_registers $trunk_tap $centre_x $centre_y]
+foreach iterm $other_sinks {
   $iterm connect $register_root
+}
+set port_root [clock_buffer $block $trunk_buffer clock_port_registers $trunk_tap $centre_x $centre_y]
+foreach iterm $port_sinks {
+  $iterm connect $port_root
 }
 
 # PARTITION TREE
 # An H-tree from the trunk tap reaches the eight partition clock pins over equal wires. Its root drives the west
 # and east halves, each half's buffer its two columns, and each column's buffer the south and north partition
-# pins, which face each other across the spine. The root's long wires to the halves get a repeater half way.
+# pins, which face each other across the spine. The root drives the halves without repeaters, which cost about
+# 30 ps at the partition pins (runs/top_cts_4.rst, trial A).
 set partition_root [clock_buffer $block $trunk_buffer clock_partitions $trunk_tap $centre_x $centre_y]
 set columns [lsort -integer -unique $pin_xs]
 if {[llength $columns] != 4} {
@@ -158,9 +203,7 @@ if {[llength $columns] != 4} {
 }
 foreach half {west east} half_columns [list [lrange $columns 0 1] [lrange $columns 2 3]] {
   set half_x [expr {([lindex $half_columns 0] + [lindex $half_columns 1]) / 2.0}]
-  set repeater [clock_buffer $block $trunk_buffer clock_partitions_${half}_repeater $partition_root \
-    [expr {($centre_x + $half_x) / 2.0}] $centre_y]
-  set half_net [clock_buffer $block $trunk_buffer clock_partitions_$half $repeater $half_x $centre_y]
+  set half_net [clock_buffer $block $trunk_buffer clock_partitions_$half $partition_root $half_x $centre_y]
   foreach column_x $half_columns {
     set column [lsearch $columns $column_x]
     set column_net [clock_buffer $block BUFx16f_ASAP7_75t_L clock_partitions_column_$column $half_net \
@@ -176,7 +219,7 @@ foreach half {west east} half_columns [list [lrange $columns 0 1] [lrange $colum
 # Tree buffers are legalized ahead of the register tree, so that its roots sit where they stay.
 detailed_placement
 foreach instance [$block getInsts] {
-  if {[regexp {^clock_(trunk|partitions|gates|registers)} [$instance getName]]} {
+  if {[regexp {^clock_(trunk|partitions|gates|registers|port_registers)} [$instance getName]]} {
     $instance setPlacementStatus FIRM
   }
 }
@@ -184,13 +227,18 @@ foreach instance [$block getInsts] {
 # REGISTER TREE
 # With a list of nets the trunk and the partition tree are not buffered again. Nets behind the clock gates get a
 # tree only if named, so every gate's output is listed with the register root and the APB clock.
-set tree_nets [list [$register_root getName] [$apb_clock getName]]
+set tree_nets [list [$register_root getName] [$port_root getName] [$apb_clock getName]]
 foreach gate $gates {
   lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
 }
 set_wire_rc -clock -layer M5
+# Leaf clusters of at most 10 sinks within 25 um, and regions split up to 90:10 by count: with equal halves,
+# the spine's crowded west end gave some east clusters to west branches, up to 257 um away, which made the
+# register tree's late end (runs/top_cts_4.rst, trial B: top registers 566 to 681 ps at SS against 602 to
+# 814 ps).
 clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 25 \
+  -clustering_unbalance_ratio 0.9 -balance_levels -repair_clock_nets
 detailed_placement
 
 # BALANCE
@@ -232,7 +280,8 @@ proc tree_sinks {net} {
   return $found
 }
 
-set groups [dict create registers [list clock_registers/A [tree_sinks $register_root] 0.0]]
+set groups [dict create registers [list clock_registers/A [tree_sinks $register_root] 0.0] \
+  port_registers [list clock_port_registers/A [tree_sinks $port_root] 0.0]]
 foreach gate $gates {
   set name [$gate getName]
   dict set groups $name [list $name/CLK [tree_sinks [[$gate findITerm GCLK] getNet]] 0.0]
@@ -313,12 +362,16 @@ flush $report
 # REPAIR
 # The delay cells are freed for hold repair alone, where one replaces several small buffers.
 set hold_cells HB*xp67_ASAP7_75t_*
-repair_timing -setup -setup_margin 20 -repair_tns 100
+# Setup is repaired to 100 ps and hold repair keeps off paths with less setup slack than that: the loss from here
+# to global route on the worst path was about 175 ps, and a hold cell at a near-critical register's output had
+# delayed its whole cone there (runs/top_cts_4.rst, trial C: -54.8 ps after repair at global route against
+# -70.2 ps with margins of 20 ps on the same tree).
+repair_timing -setup -setup_margin 100 -repair_tns 100
 unset_dont_use [get_lib_cells */$hold_cells]
 # Hold repair needs 6,500 to 7,900 buffers here, which reached the default cap of 20% of the cells once
 # (RSZ-0060), so the cap is doubled. Their chains ended on 3,873 scan inputs (SI), 1,262 flop data inputs and
 # about 3,700 gate inputs in that run (runs/top_route_3.rst).
-repair_timing -hold -hold_margin 10 -setup_margin 20 -max_buffer_percent 40
+repair_timing -hold -hold_margin 10 -setup_margin 100 -max_buffer_percent 40
 set_dont_use [get_lib_cells */$hold_cells]
 
 # DETAILED PLACEMENT

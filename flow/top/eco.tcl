@@ -37,6 +37,9 @@ set before [dict create]
 foreach instance [$block getInsts] {
   dict set before [$instance getName] [[$instance getMaster] getName]
 }
+# Slew and capacitance first: sign-off read 191 pins over the slew limit at SS on the extracted route of run
+# make-signoff-1 (output port buffers, the scan enable tree), which the routing stage's estimate had passed.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 unset_dont_use [get_lib_cells */$hold_cells]
 repair_timing -hold -hold_margin 15 -setup_margin 5

@@ -41,7 +41,10 @@ foreach instance [$block getInsts] {
     set spine_top [expr {min($spine_top, [microns [$box yMin]])}]
   }
 }
-set spine_strap_pitch 21.6
+# The M3 to M6 via stacks carried up to 0.38 mA each at the spine's west end at 21.6 um (VSS, run
+# make-signoff-1), the largest share of the top's drop there, so the spine's M6 straps stand at half that pitch.
+# Global routing had used 20% of M6 and M5 on that layout.
+set spine_strap_pitch 10.8
 set spine_straps [expr {int(floor(($spine_top - $spine_bottom) / $spine_strap_pitch))}]
 set spine_strap_offset [expr {$spine_bottom - $core_y + ($spine_top - $spine_bottom - ($spine_straps - 1) * $spine_strap_pitch) / 2}]
 add_pdn_stripe -layer M6 -width 0.288 -spacing 0.096 -pitch $spine_strap_pitch -offset $spine_strap_offset \
@@ -50,22 +53,31 @@ add_pdn_stripe -layer M6 -width 0.288 -spacing 0.096 -pitch $spine_strap_pitch -
 # DIE STRAPS
 # M7 pairs cross everything at 5.4 um and drop onto the partitions' M6 straps. M8 and M9 pairs run under each
 # row and column of bumps, centred on them, so every bump lands on a strap of its own net, and a second pair
-# runs half way between bumps. The trial grid, with 0.544 um M7 straps at 10.8 um and M8 and M9 pairs under the
+# runs between bumps (three, see below). The trial grid, with 0.544 um M7 straps at 10.8 um and M8 and M9 pairs under the
 # bumps only, dropped 3.3% (VDD) and 4.6% (VSS) at 1.25 times the March C- load, most of it in M7 and above.
 # Its M7 straps were then widened to 1.088 um, which breaks the deck's widest M7 (M7.W.2, 640 nm: all 102 straps
 # in run top-signoff-2), so the same metal now goes in 0.544 um straps at half the pitch.
 add_pdn_stripe -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.16 -starts_with POWER
 
+# At 25 um, the M8 straps next to the VSS bumps at the spine's west end carried up to 2.65 mA (run
+# make-signoff-1), so the pairs now stand at a quarter of the bump pitch, from the core's edge on.
 set bump_pitch 50.0
 set bump_first 25.0
 set bump_strap_width 1.6
 set bump_strap_spacing 3.2
 set bump_strap_centre [expr {($bump_strap_spacing + $bump_strap_width) / 2}]
-set upper_strap_pitch [expr {$bump_pitch / 2}]
+set upper_strap_pitch [expr {$bump_pitch / 4}]
+proc first_strap {bump_first centre pitch core} {
+  set first [expr {$bump_first - $centre}]
+  while {$first - $pitch >= $core} {
+    set first [expr {$first - $pitch}]
+  }
+  return [expr {$first - $core}]
+}
 add_pdn_stripe -layer M8 -width $bump_strap_width -spacing $bump_strap_spacing -pitch $upper_strap_pitch \
-  -offset [expr {$bump_first - $bump_strap_centre - $core_y}] -starts_with POWER
+  -offset [first_strap $bump_first $bump_strap_centre $upper_strap_pitch $core_y] -starts_with POWER
 add_pdn_stripe -layer M9 -width $bump_strap_width -spacing $bump_strap_spacing -pitch $upper_strap_pitch \
-  -offset [expr {$bump_first - $bump_strap_centre - $core_x}] -starts_with POWER
+  -offset [first_strap $bump_first $bump_strap_centre $upper_strap_pitch $core_x] -starts_with POWER
 
 add_pdn_connect -layers {M1 M2}
 add_pdn_connect -layers {M2 M3}
