@@ -165,18 +165,18 @@ $(TOP_BUILD)/stamps/detail_route: $(TOP_BUILD)/route/5_1_global.odb top-force
 $(TOP_BUILD)/route/5_route.odb: $(TOP_BUILD)/stamps/detail_route
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/detail_route.log flow/top/detail_route.tcl
 
-# The ECO (setup and hold repair on the extracted route, then a route of the changed nets) runs on the detailed
-# route in a session of its own.
+# The ECO (threshold-voltage swaps for setup on the extracted route, with no new routing) runs on the detailed
+# route in a session of its own, and the final stage takes its database.
 .PHONY: top-eco
 top-eco: $(TOP_BUILD)/route/5_2_eco.odb
 
 $(TOP_BUILD)/stamps/eco: $(TOP_BUILD)/route/5_route.odb top-force
-	scripts/stamp.sh $@ $< flow/top/eco.tcl flow/top/names.tcl flow/top/layers.tcl flow/top/route_setup.tcl flow/top/corners.tcl $(TOP_SDC)
+	scripts/stamp.sh $@ $< flow/top/eco.tcl flow/top/layers.tcl flow/top/route_setup.tcl flow/top/corners.tcl $(TOP_SDC)
 
 $(TOP_BUILD)/route/5_2_eco.odb: $(TOP_BUILD)/stamps/eco
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco.log flow/top/eco.tcl
 
-$(TOP_BUILD)/stamps/final: $(TOP_BUILD)/route/5_route.odb top-force
+$(TOP_BUILD)/stamps/final: $(TOP_BUILD)/route/5_2_eco.odb top-force
 	scripts/stamp.sh $@ $< flow/top/final.tcl flow/top/names.tcl flow/top/corners.tcl
 
 $(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/stamps/final

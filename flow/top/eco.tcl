@@ -1,19 +1,19 @@
-# Post-route ECO of the top: setup and hold repair on the extracted route under the func constraints (shift hold
-# is repaired ahead of global routing, in shift_hold.tcl), then a route of the changed nets, all in one session.
-# It stands outside the chain to GDS until it has routed the top clean.
+# Post-route ECO of the top: threshold-voltage swaps on the extracted route, in one session, with no new routing.
 #
-# Fill goes back in after the ECO's detailed route, and as plain filler cells only, since the decap cells carry
-# M1 shapes. The earlier ECO placed fill with decap cells ahead of its route, and the router met 1.24 million
-# violations at 10% of its first iteration on the top. Without fill ahead of the route, a trial on the routed
-# partition (176 hold cells) came to 301 violations after four iterations in 48 minutes, but the router then
-# stopped with DRT-0206 on a net that the repair had not touched (issue_compare[209]).
+# An L, R or SL variant of an ASAP7 cell has the same outline and the same pin shapes, so a swap between them
+# keeps every wire valid and needs only a new GDS. Each swap is checked against that below, and the stage stops
+# if one would move a pin.
+#
+# The earlier ECO sized and buffered cells and then routed the changed nets again on the routed database. On the
+# top's route of run make-signoff-1 that route did not converge: the detailed router's first iteration ended
+# after 68 minutes with 6.5 million violations and connectivity breaks on nets that the repair had not touched
+# (runs/top_signoff_4.rst). Setup repair in that trial had needed 78 threshold-voltage swaps and 2 upsizes to
+# take -59.9 ps to +11.3 ps, so the swaps alone are kept.
 set stage_input route/5_route.odb
 set defer_constraints 1
 source flow/top/route_setup.tcl
-source flow/top/layers.tcl
 file mkdir $build/eco
 set report [open $reports/eco.txt w]
-set hold_cells HB*xp67_ASAP7_75t_*
 
 # PARASITICS
 define_process_corner -ext_model_index 0 X
@@ -24,103 +24,124 @@ foreach corner $corners {
 }
 read_constraints
 set_propagated_clock [all_clocks]
-puts $report "Extracted route, func constraints, before repair"
+puts $report "Extracted route, func constraints (scan_en free), before the swaps"
 report_corners $report
 flush $report
 
-# REPAIR
-# Sizing and buffering only. A pin swap, a cloned gate or a removed buffer would change nets of cells that keep
-# their master, whose wires stay.
-remove_fillers
-global_route -start_incremental
+# SWAPS
 set before [dict create]
 foreach instance [$block getInsts] {
-  dict set before [$instance getName] [[$instance getMaster] getName]
+  dict set before [$instance getName] [$instance getMaster]
 }
-# Slew and capacitance first: sign-off read 191 pins over the slew limit at SS on the extracted route of run
-# make-signoff-1 (output port buffers, the scan enable tree), which the routing stage's estimate had passed.
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-unset_dont_use [get_lib_cells */$hold_cells]
-repair_timing -hold -hold_margin 15 -setup_margin 5
-set_dont_use [get_lib_cells */$hold_cells]
-
-# Only new and resized cells are legalized.
-set changed {}
-set added 0
-set resized 0
-set locked {}
-set present [dict create]
-foreach instance [$block getInsts] {
-  set name [$instance getName]
-  dict set present $name 1
-  if {![dict exists $before $name]} {
-    lappend changed $instance
-    incr added
-  } elseif {[dict get $before $name] ne [[$instance getMaster] getName]} {
-    lappend changed $instance
-    incr resized
-  } elseif {[$instance getPlacementStatus] eq "PLACED"} {
-    $instance setPlacementStatus LOCKED
-    lappend locked $instance
+# A swap marks the cell's nets for the global router, which needs its own view of the routing loaded first
+# (without it, the swap stops the session in the router's callback). No net is routed again.
+source flow/top/layers.tcl
+global_route -start_incremental
+# HOLD CELLS ON SETUP PATHS
+# The swap move would take a hold cell for a buffer of another outline (HB4xp67 R to BUFx4 SL in a trial), so
+# hold cells on failing setup paths get their own faster flavour here instead, one at a time, and a swap is
+# undone if it leaves any hold check at either corner below zero or below where it stood.
+set hold_cells HB*xp67_ASAP7_75t_*
+proc worst_hold {} {
+  return [tcl::mathfunc::min {*}[lmap corner $::corners {
+    sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]}]]
+}
+set hold_floor [expr {min(0.0, [worst_hold])}]
+set db [ord::get_db]
+set hold_swaps 0
+set tried [dict create]
+for {set round 1} {$round <= 4} {incr round} {
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max 10.0] {
+    foreach point [get_property $path points] {
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if {$iterm eq "NULL"} continue
+      set instance [$iterm getInst]
+      set master_name [[$instance getMaster] getName]
+      if {![string match $hold_cells $master_name] || [string match *_SL $master_name]} continue
+      if {[dict exists $tried [$instance getName]]} continue
+      dict set tried [$instance getName] 1
+      lappend candidates $instance
+    }
   }
-}
-dict for {name master} $before {
-  if {![dict exists $present $name]} {
-    error "the repair removed $name ($master); the ECO route only routes nets on new and resized cells"
-  }
-}
-detailed_placement
-foreach instance $locked {
-  $instance setPlacementStatus PLACED
-}
-check_placement -verbose
-puts $report "\n$added cells added, $resized resized"
-
-# ROUTE OF THE CHANGED NETS
-set nets [dict create]
-foreach instance $changed {
-  foreach iterm [$instance getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
+  if {![llength $candidates]} break
+  foreach instance $candidates {
+    set old [$instance getMaster]
+    foreach flavour {SL L} {
+      set faster [$db findMaster [regsub {_(L|R|SL)$} [$old getName] _$flavour]]
+      if {$faster eq "NULL" || $faster eq $old} continue
+      $instance swapMaster $faster
+      if {[worst_hold] >= $hold_floor} {
+        incr hold_swaps
+        break
+      }
+      $instance swapMaster $old
     }
   }
 }
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts $report "[dict size $nets] nets routed again"
-flush $report
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-file delete -force $reports/eco_drc.rpt
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-set markers [count_markers $reports/eco_drc.rpt]
-puts $report "Detailed route of the ECO: $markers DRC markers"
-if {$markers} {
-  write_db $build/route/5_2_eco_drc.odb
-  close $report
-  error "$markers DRC markers after the ECO's detailed routing, see $reports/eco_drc.rpt"
-}
+puts "hold cells swapped to a faster flavour: $hold_swaps"
 
-# FILL
-filler_placement [concat {*}[lmap flavour {L R SL} {list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour}]]
-check_placement -verbose
-global_connect
-source flow/top/names.tcl
-rename_instance_nets $block
+# OTHER CELLS
+# Hold cells stay out of the swap move.
+set hold_cell_instances [lmap instance [$block getInsts] {
+  if {![string match $hold_cells [[$instance getMaster] getName]]} continue
+  $instance getName
+}]
+set_dont_touch [get_cells $hold_cell_instances]
+repair_timing -setup -sequence vt_swap -setup_margin 10 -repair_tns 100 -skip_last_gasp -skip_pin_swap \
+  -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
+# Hold is not repaired here: the report below gives it after the swaps, and sign-off judges it.
+
+# Every change must be a swap between flavours of one cell with the same outline and pins. Any other change is
+# undone, which leaves that cell's wires as they were.
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+set swapped 0
+set undone 0
+set flavours [dict create]
+foreach instance [$block getInsts] {
+  set name [$instance getName]
+  if {![dict exists $before $name]} {
+    error "the ECO added $name; only threshold-voltage swaps are allowed"
+  }
+  set old [dict get $before $name]
+  set new [$instance getMaster]
+  if {$old eq $new} continue
+  set old_name [$old getName]
+  set new_name [$new getName]
+  if {[regsub {_ASAP7_75t_(L|R|SL)$} $old_name {}] ne [regsub {_ASAP7_75t_(L|R|SL)$} $new_name {}]
+      || [$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]
+      || [pin_shapes $old] ne [pin_shapes $new]} {
+    puts "undone: $name from $old_name to $new_name"
+    if {![$instance swapMaster $old]} {
+      error "could not give $name its master $old_name back"
+    }
+    incr undone
+    continue
+  }
+  incr swapped
+  dict incr flavours "[regsub {.*_ASAP7_75t_} $old_name {}] to [regsub {.*_ASAP7_75t_} $new_name {}]"
+}
+if {[llength [$block getInsts]] != [dict size $before]} {
+  error "the ECO removed cells"
+}
+puts $report "\n$swapped threshold-voltage swaps ($flavours), $hold_swaps of them on hold cells; $undone other changes undone"
+
 write_db $build/route/5_2_eco.odb
 
 # TIMING AFTER THE ECO
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/eco/eco.spef
-foreach corner $corners {
-  read_spef -corner $corner $build/eco/eco.spef
-}
-puts $report "\nAfter the ECO, extracted"
+# The wires are unchanged, so the route's parasitics still hold.
+puts $report "\nAfter the swaps"
 report_corners $report
 close $report
 report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -fields {fanout capacitance slew} \
