@@ -91,6 +91,54 @@ set hold_cell_instances [lmap instance [$block getInsts] {
 set_dont_touch [get_cells $hold_cell_instances]
 repair_timing -setup -sequence vt_swap -setup_margin 10 -repair_tns 100 -skip_last_gasp -skip_pin_swap \
   -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
+# SLEW
+# Sign-off read up to 385 ps against the 320 ps limit at SS on the route of run make-signoff-1, on the scan
+# enable tree and at output port buffers, which the routing stage's estimate had passed. The driver of each pin
+# over the limit gets its fastest flavour, kept only where hold stays as it was.
+proc slew_violators {} {
+  set found {}
+  tee -variable text {report_check_types -max_slew -violators}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend found $pin
+    }
+  }
+  return [lsort -unique $found]
+}
+set slew_swaps 0
+set slew_tried [dict create]
+set slew_before [llength [slew_violators]]
+for {set round 1} {$round <= 3} {incr round} {
+  set drivers {}
+  foreach pin_name [slew_violators] {
+    set pins [get_pins -quiet $pin_name]
+    if {![llength $pins]} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pins] -filter "direction == output"] {
+      set iterm [sta::sta_to_db_pin $driver]
+      if {$iterm eq "NULL"} continue
+      set instance [$iterm getInst]
+      if {[dict exists $slew_tried [$instance getName]]} continue
+      dict set slew_tried [$instance getName] 1
+      lappend drivers $instance
+    }
+  }
+  if {![llength $drivers]} break
+  foreach instance $drivers {
+    set old [$instance getMaster]
+    if {[string match *_SL [$old getName]] || [$old isBlock]} continue
+    set faster [$db findMaster [regsub {_(L|R)$} [$old getName] _SL]]
+    if {$faster eq "NULL"} continue
+    $instance swapMaster $faster
+    if {[worst_hold] >= $hold_floor} {
+      incr slew_swaps
+    } else {
+      $instance swapMaster $old
+    }
+  }
+}
+set slew_after [llength [slew_violators]]
+puts "slew: $slew_before pins over the limit, $slew_swaps drivers swapped, $slew_after pins over after"
+
 # Hold is not repaired here: the report below gives it after the swaps, and sign-off judges it.
 
 # Every change must be a swap between flavours of one cell with the same outline and pins. Any other change is
@@ -135,7 +183,7 @@ foreach instance [$block getInsts] {
 if {[llength [$block getInsts]] != [dict size $before]} {
   error "the ECO removed cells"
 }
-puts $report "\n$swapped threshold-voltage swaps ($flavours), $hold_swaps of them on hold cells; $undone other changes undone"
+puts $report "\n$swapped threshold-voltage swaps ($flavours), $hold_swaps of them on hold cells and $slew_swaps on drivers of pins over the slew limit ($slew_before pins before, $slew_after after); $undone other changes undone"
 
 write_db $build/route/5_2_eco.odb
 
