@@ -44,13 +44,14 @@ top_track() {
   step top-signoff signoff_pass 11 signoff/atu.toml
   step top-ir make ir-top
 }
+# The short checks come first and the top's scan check, about an hour, last.
 layout_track() {
   step top-floorplan make check-top-floorplan
-  step top-scan make check-scan-top
   step flat-timing make check-flat-timing
   step slvt make check-slvt
   step wells make check-wells
   step four-state make check-four-state
+  step top-scan make check-scan-top
 }
 rm -f "$log_dir"/track.*
 step partition-final make partition-final
