@@ -8,7 +8,10 @@
 # top's route of run make-signoff-1 that route did not converge: the detailed router's first iteration ended
 # after 68 minutes with 6.5 million violations and connectivity breaks on nets that the repair had not touched
 # (runs/top_signoff_4.rst). Setup repair in that trial had needed 78 threshold-voltage swaps and 2 upsizes to
-# take -59.9 ps to +11.3 ps, so the swaps alone are kept.
+# take -59.9 ps to +11.3 ps, so the swaps alone are kept. The swaps go straight to the database: with the global
+# router's incremental mode on, which the resizer's swap move needs, each swap dropped the wires of the cell's
+# nets (366 signal nets without a wire in the first final database of run top-signoff-4). Every net that had a
+# wire must still have one at the end.
 set stage_input route/5_route.odb
 set defer_constraints 1
 source flow/top/route_setup.tcl
@@ -33,68 +36,95 @@ set before [dict create]
 foreach instance [$block getInsts] {
   dict set before [$instance getName] [$instance getMaster]
 }
-# A swap marks the cell's nets for the global router, which needs its own view of the routing loaded first
-# (without it, the swap stops the session in the router's callback). No net is routed again.
-source flow/top/layers.tcl
-global_route -start_incremental
-# HOLD CELLS ON SETUP PATHS
-# The swap move would take a hold cell for a buffer of another outline (HB4xp67 R to BUFx4 SL in a trial), so
-# hold cells on failing setup paths get their own faster flavour here instead, one at a time, and a swap is
-# undone if it leaves any hold check at either corner below zero or below where it stood.
-set hold_cells HB*xp67_ASAP7_75t_*
+set wired {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    lappend wired $net
+  }
+}
+set db [ord::get_db]
 proc worst_hold {} {
   return [tcl::mathfunc::min {*}[lmap corner $::corners {
     sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]}]]
 }
+proc worst_setup {} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+}
 set hold_floor [expr {min(0.0, [worst_hold])}]
-set db [ord::get_db]
-set hold_swaps 0
-set tried [dict create]
-for {set round 1} {$round <= 4} {incr round} {
-  set candidates {}
-  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
-      -slack_max 10.0] {
+
+# The cells that drive a point of a setup path under the margin at the slow corner; macros and registers aside.
+set setup_margin 10.0
+proc path_instances {pattern} {
+  set found {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 2000 -endpoint_path_count 1 \
+      -slack_max $::setup_margin] {
     foreach point [get_property $path points] {
       set iterm [sta::sta_to_db_pin [get_property $point pin]]
-      if {$iterm eq "NULL"} continue
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
       set instance [$iterm getInst]
-      set master_name [[$instance getMaster] getName]
-      if {![string match $hold_cells $master_name] || [string match *_SL $master_name]} continue
-      if {[dict exists $tried [$instance getName]]} continue
-      dict set tried [$instance getName] 1
-      lappend candidates $instance
+      set master [$instance getMaster]
+      if {[$master isBlock] || [$master isSequential]} continue
+      if {![string match $pattern [$master getName]]} continue
+      dict set found [$instance getName] $instance
     }
   }
+  return [dict values $found]
+}
+
+# One swap to a faster flavour, SL first, kept only where hold at both corners stays at or above where it stood.
+proc try_faster {instance} {
+  set old [$instance getMaster]
+  foreach flavour {SL L} {
+    if {[string match *_$flavour [$old getName]] || ($flavour eq "L" && [string match *_SL [$old getName]])} continue
+    set faster [$::db findMaster [regsub {_(L|R|SL)$} [$old getName] _$flavour]]
+    if {$faster eq "NULL"} continue
+    $instance swapMaster $faster
+    if {[worst_hold] >= $::hold_floor} {
+      return 1
+    }
+    $instance swapMaster $old
+  }
+  return 0
+}
+
+# HOLD CELLS ON SETUP PATHS
+# Hold cells on failing setup paths get their own faster flavour first, one at a time: a hold cell of R costs a
+# request port path 167 ps at SS, and the stock swap move took one for a buffer of another outline in a trial.
+set hold_cells HB*xp67_ASAP7_75t_*
+set hold_swaps 0
+set tried [dict create]
+for {set round 1} {$round <= 4 && [worst_setup] < $setup_margin} {incr round} {
+  set candidates [lmap instance [path_instances $hold_cells] {
+    if {[dict exists $tried [$instance getName]]} continue
+    dict set tried [$instance getName] 1
+    set instance
+  }]
   if {![llength $candidates]} break
   foreach instance $candidates {
-    set old [$instance getMaster]
-    foreach flavour {SL L} {
-      set faster [$db findMaster [regsub {_(L|R|SL)$} [$old getName] _$flavour]]
-      if {$faster eq "NULL" || $faster eq $old} continue
-      $instance swapMaster $faster
-      if {[worst_hold] >= $hold_floor} {
-        incr hold_swaps
-        break
-      }
-      $instance swapMaster $old
-    }
+    incr hold_swaps [try_faster $instance]
   }
 }
 puts "hold cells swapped to a faster flavour: $hold_swaps"
 
-# OTHER CELLS
-# Hold cells stay out of the swap move.
-set hold_cell_instances [lmap instance [$block getInsts] {
-  if {![string match $hold_cells [[$instance getMaster] getName]]} continue
-  $instance getName
-}]
-set_dont_touch [get_cells $hold_cell_instances]
-repair_timing -setup -sequence vt_swap -setup_margin 10 -repair_tns 100 -skip_last_gasp -skip_pin_swap \
-  -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
+# OTHER CELLS ON SETUP PATHS
+set logic_swaps 0
+for {set round 1} {$round <= 4 && [worst_setup] < $setup_margin} {incr round} {
+  set candidates [lmap instance [path_instances *] {
+    if {[dict exists $tried [$instance getName]]} continue
+    dict set tried [$instance getName] 1
+    set instance
+  }]
+  if {![llength $candidates]} break
+  foreach instance $candidates {
+    incr logic_swaps [try_faster $instance]
+  }
+}
+puts "other cells on setup paths swapped to a faster flavour: $logic_swaps"
+
 # SLEW
 # Sign-off read up to 385 ps against the 320 ps limit at SS on the route of run make-signoff-1, on the scan
 # enable tree and at output port buffers, which the routing stage's estimate had passed. The driver of each pin
-# over the limit gets its fastest flavour, kept only where hold stays as it was.
+# over the limit gets a faster flavour in the same way.
 proc slew_violators {} {
   set found {}
   tee -variable text {report_check_types -max_slew -violators}
@@ -117,28 +147,18 @@ for {set round 1} {$round <= 3} {incr round} {
       set iterm [sta::sta_to_db_pin $driver]
       if {$iterm eq "NULL"} continue
       set instance [$iterm getInst]
-      if {[dict exists $slew_tried [$instance getName]]} continue
+      if {[dict exists $slew_tried [$instance getName]] || [[$instance getMaster] isBlock]} continue
       dict set slew_tried [$instance getName] 1
       lappend drivers $instance
     }
   }
   if {![llength $drivers]} break
   foreach instance $drivers {
-    set old [$instance getMaster]
-    if {[string match *_SL [$old getName]] || [$old isBlock]} continue
-    set faster [$db findMaster [regsub {_(L|R)$} [$old getName] _SL]]
-    if {$faster eq "NULL"} continue
-    $instance swapMaster $faster
-    if {[worst_hold] >= $hold_floor} {
-      incr slew_swaps
-    } else {
-      $instance swapMaster $old
-    }
+    incr slew_swaps [try_faster $instance]
   }
 }
 set slew_after [llength [slew_violators]]
 puts "slew: $slew_before pins over the limit, $slew_swaps drivers swapped, $slew_after pins over after"
-
 # Hold is not repaired here: the report below gives it after the swaps, and sign-off judges it.
 
 # Every change must be a swap between flavours of one cell with the same outline and pins. Any other change is
@@ -183,7 +203,17 @@ foreach instance [$block getInsts] {
 if {[llength [$block getInsts]] != [dict size $before]} {
   error "the ECO removed cells"
 }
-puts $report "\n$swapped threshold-voltage swaps ($flavours), $hold_swaps of them on hold cells and $slew_swaps on drivers of pins over the slew limit ($slew_before pins before, $slew_after after); $undone other changes undone"
+puts $report "\n$swapped threshold-voltage swaps ($flavours): $hold_swaps hold cells and $logic_swaps other cells\
+  on setup paths, $slew_swaps drivers of pins over the slew limit ($slew_before pins before, $slew_after after);\
+  $undone other changes undone"
+
+set lost [lmap net $wired {
+  if {[$net getWire] ne "NULL"} continue
+  $net getName
+}]
+if {[llength $lost]} {
+  error "[llength $lost] nets lost their wires in the ECO, the first [lindex $lost 0]"
+}
 
 write_db $build/route/5_2_eco.odb
 
