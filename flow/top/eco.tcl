@@ -15,15 +15,14 @@
 set stage_input route/5_route.odb
 set defer_constraints 1
 source flow/top/route_setup.tcl
-file mkdir $build/eco
 set report [open $reports/eco.txt w]
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/eco/routed.spef
+# The detailed route stage's own extraction is read. Extracting here would drop the router's patches from the
+# database that this stage writes: the first ECO of run top-signoff-4 did, and sign-off's lvs then found 6 wires
+# of the database missing from the GDS, on M2.
 foreach corner $corners {
-  read_spef -corner $corner $build/eco/routed.spef
+  read_spef -corner $corner $build/route/5_route.spef
 }
 read_constraints
 set_propagated_clock [all_clocks]
