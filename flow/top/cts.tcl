@@ -103,12 +103,12 @@ set trunk_tap $previous
 puts [format "clock trunk: %d buffers over %.1f um towards (%.1f, %.1f) um" [llength $trunk_nets] $trunk_length \
   [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]
 
-# The trunk's wires, from the mux on, are twice the default width and spacing on the clock layers. At global
-# route of trial B (runs/top_cts_4.rst) the first trunk wire, 97 um on default width, took 59 ps at FF with
-# 196 ps of slew at the next buffer's input. Every branch shares the trunk, so this moves all arrivals alike.
-# The clock's wire from the pin is left at the default: where its double-width wire met the 32 nm port pin, the
-# router left six Rect Only markers on M5 and M7 (run top-signoff-4).
-create_ndr -name clock_trunk -width {M4 *2 M5 *2 M6 *2 M7 *2} -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
+# The trunk's wires, from the mux on, get twice the default spacing on the clock layers. Twice the width had
+# been tried (run top-signoff-4): the deck forbids an even multiple of the minimum width on M4 to M7 (M4.W.3,
+# M5.W.3: 22 markers on the trunk), and where that wire met the 32 nm clock port pin the router left six Rect
+# Only markers. The widths that the technology's width table allows (five times the minimum) are yet to be
+# judged at global route.
+create_ndr -name clock_trunk -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
 foreach net [concat [list $core_clock] $trunk_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
