@@ -180,6 +180,19 @@ placement, the routability estimate's global route). Area is the die.
      - 0
      - 0 router markers; drc passes at both levels (top: 337 of 1,682 windows)
      - 578.88 x 289.44 = 167,551
+   * - ``top-signoff-4``
+     - atu rebuilt from synthesis on the partition views of
+       ``make-signoff-1``: denser grid, port-register tree, swap-only ECO
+     - dff857b (to detailed route); ECO of 472efa9 (whole run), of a94fa7b
+       (lvs and routing)
+     - GDS; whole sign-off run (open on slack, electrical, clocks, ir, lvs,
+       routing, record; drc see the record)
+     - +16.2 (sign-off)
+     - 0
+     - -11.0 (func, FF); -55.5 (shift, FF)
+     - 0
+     - 6 router markers on ``clk`` at its pin
+     - 578.88 x 289.44 = 167,551
 
 Records:
 
@@ -216,5 +229,11 @@ Records:
   own checks on its layout
 - ``top_cts_4.rst``: clock tree trials on the stray leaf clusters of the
   top's register tree, judged at global route
+- ``top_grid_1.rst``: where the top's static drop comes from, and grids
+  compared on one placement with sign-off's solver
+- ``top_signoff_4.rst``: the top built again with the denser grid, the
+  port-register tree and the swap-only ECO (and the ECO trials on the route
+  of ``make-signoff-1``), its fifth whole sign-off run, and the own checks
+  on its layout
 
 Short report excerpts of the newest runs are in ``excerpts/``.
