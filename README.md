@@ -26,9 +26,10 @@ again in run `top-signoff-4` (`runs/top_signoff_4.rst`) with a denser grid,
 a separate tree for the port registers and a post-route ECO of
 threshold-voltage swaps (scripts of commit dff857b to detailed routing, ECO
 of commit 472efa9), and its fifth whole sign-off run gave the top's figures
-below unless another run is named; the flow has changed since (see Open). Setup is now met in every mode,
-port registers sit within the clocks check's window, IR drop passes on VDD,
-and 2 pins at SS break the slew limit, against 191 before. Still open on the
+below unless another run is named; the flow has changed since (see Open).
+Setup is now met in every mode, port registers sit within the clocks check's
+window, IR drop passes on VDD, and 2 pins at SS break the slew limit,
+against 191 before. Still open on the
 top: hold (-11.0 ps in func at FF, up to -55.5 ps in shift), 6 clock pins over
 the slew limit at TT, VSS drop 1.91% against 1.8%, the router's 6 markers on
 the clock port's net, drc (the trunk's double-width wires, which the flow no
