@@ -26,9 +26,9 @@ at FF after extraction.
   and buffering, then a route of the 374 changed nets): repair reached
   +11.3 ps (78 swaps, 2 upsizes, 50 buffers for slew, 44 hold buffers), but
   the detailed router's first iteration ended after 68 minutes with 6.5
-  million violations, 28 GB of memory, and connectivity breaks on nets that
-  the repair had not touched (``bist_run``, ``scan_in[4]``). It was stopped
-  there.
+  million violations and 28 GB of memory, and the session then stopped on
+  connectivity breaks, among them nets that the repair had not touched
+  (``bist_run``, ``scan_in[4]``).
 - Swaps only, with the stock swap move: it turned hold cells (HB4xp67, R)
   into BUFx4 (SL), whose pins differ. The stage's own check stopped on the
   first such change, as it must.
@@ -36,7 +36,10 @@ at FF after extraction.
 - Swaps only, hold cells first (the stage as committed in ae9ec0a): the 123
   hold cells on failing setup paths went from R to SL, one at a time, each
   kept only where hold at both corners stayed where it was; setup +10.2 ps
-  at SS, hold +8.0 ps at FF unchanged, no cell added or moved.
+  at SS, hold +8.0 ps at FF unchanged, no cell added or moved. As found
+  later in this run, that stage's database had lost the wires of the
+  swapped cells' nets, because the global router's incremental mode was on;
+  the timing figures came from the parasitics still loaded in the session.
 
 Grid trial at global route
 --------------------------

@@ -90,34 +90,28 @@ proc try_faster {instance} {
 # Hold cells on failing setup paths get their own faster flavour first, one at a time: a hold cell of R costs a
 # request port path 167 ps at SS, and the stock swap move took one for a buffer of another outline in a trial.
 set hold_cells HB*xp67_ASAP7_75t_*
-set hold_swaps 0
 set tried [dict create]
-for {set round 1} {$round <= 4 && [worst_setup] < $setup_margin} {incr round} {
-  set candidates [lmap instance [path_instances $hold_cells] {
-    if {[dict exists $tried [$instance getName]]} continue
-    dict set tried [$instance getName] 1
-    set instance
-  }]
-  if {![llength $candidates]} break
-  foreach instance $candidates {
-    incr hold_swaps [try_faster $instance]
+# Up to four rounds over the cells of a pattern on the setup paths, each cell tried once; returns the swaps kept.
+proc swap_rounds {pattern} {
+  set swaps 0
+  for {set round 1} {$round <= 4 && [worst_setup] < $::setup_margin} {incr round} {
+    set candidates [lmap instance [path_instances $pattern] {
+      if {[dict exists $::tried [$instance getName]]} continue
+      dict set ::tried [$instance getName] 1
+      set instance
+    }]
+    if {![llength $candidates]} break
+    foreach instance $candidates {
+      incr swaps [try_faster $instance]
+    }
   }
+  return $swaps
 }
+set hold_swaps [swap_rounds $hold_cells]
 puts "hold cells swapped to a faster flavour: $hold_swaps"
 
 # OTHER CELLS ON SETUP PATHS
-set logic_swaps 0
-for {set round 1} {$round <= 4 && [worst_setup] < $setup_margin} {incr round} {
-  set candidates [lmap instance [path_instances *] {
-    if {[dict exists $tried [$instance getName]]} continue
-    dict set tried [$instance getName] 1
-    set instance
-  }]
-  if {![llength $candidates]} break
-  foreach instance $candidates {
-    incr logic_swaps [try_faster $instance]
-  }
-}
+set logic_swaps [swap_rounds *]
 puts "other cells on setup paths swapped to a faster flavour: $logic_swaps"
 
 # SLEW
