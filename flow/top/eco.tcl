@@ -73,11 +73,11 @@ proc path_instances {pattern} {
 # One swap to a faster flavour, SL first, kept only where hold at both corners stays at or above where it stood.
 proc try_faster {instance} {
   set old [$instance getMaster]
-  foreach flavour {SL L} {
-    if {[string match *_$flavour [$old getName]] || ($flavour eq "L" && [string match *_SL [$old getName]])} continue
-    set faster [$::db findMaster [regsub {_(L|R|SL)$} [$old getName] _$flavour]]
-    if {$faster eq "NULL"} continue
-    $instance swapMaster $faster
+  regexp {^(.*_)(L|R|SL)$} [$old getName] -> stem flavour
+  foreach faster [dict get {R {SL L} L {SL} SL {}} $flavour] {
+    set master [$::db findMaster $stem$faster]
+    if {$master eq "NULL"} continue
+    $instance swapMaster $master
     if {[worst_hold] >= $::hold_floor} {
       return 1
     }
@@ -154,8 +154,7 @@ set slew_after [llength [slew_violators]]
 puts "slew: $slew_before pins over the limit, $slew_swaps drivers swapped, $slew_after pins over after"
 # Hold is not repaired here: the report below gives it after the swaps, and sign-off judges it.
 
-# Every change must be a swap between flavours of one cell with the same outline and pins. Any other change is
-# undone, which leaves that cell's wires as they were.
+# Every change must be a swap between flavours of one cell with the same outline and pins, or the stage stops.
 proc pin_shapes {master} {
   set shapes {}
   foreach mterm [$master getMTerms] {
@@ -168,7 +167,6 @@ proc pin_shapes {master} {
   return [lsort $shapes]
 }
 set swapped 0
-set undone 0
 set flavours [dict create]
 foreach instance [$block getInsts] {
   set name [$instance getName]
@@ -183,12 +181,7 @@ foreach instance [$block getInsts] {
   if {[regsub {_ASAP7_75t_(L|R|SL)$} $old_name {}] ne [regsub {_ASAP7_75t_(L|R|SL)$} $new_name {}]
       || [$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]
       || [pin_shapes $old] ne [pin_shapes $new]} {
-    puts "undone: $name from $old_name to $new_name"
-    if {![$instance swapMaster $old]} {
-      error "could not give $name its master $old_name back"
-    }
-    incr undone
-    continue
+    error "$name went from $old_name to $new_name, which is not a threshold-voltage swap with the same pins"
   }
   incr swapped
   dict incr flavours "[regsub {.*_ASAP7_75t_} $old_name {}] to [regsub {.*_ASAP7_75t_} $new_name {}]"
@@ -197,8 +190,7 @@ if {[llength [$block getInsts]] != [dict size $before]} {
   error "the ECO removed cells"
 }
 puts $report "\n$swapped threshold-voltage swaps ($flavours): $hold_swaps hold cells and $logic_swaps other cells\
-  on setup paths, $slew_swaps drivers of pins over the slew limit ($slew_before pins before, $slew_after after);\
-  $undone other changes undone"
+  on setup paths, $slew_swaps drivers of pins over the slew limit ($slew_before pins before, $slew_after after)"
 
 set lost [lmap net $wired {
   if {[$net getWire] ne "NULL"} continue
