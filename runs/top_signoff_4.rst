@@ -156,7 +156,8 @@ Sign-off
 The whole run (``signoff run signoff/atu.toml -j 10``, 75 minutes) read the
 layout of the ECO of commit 472efa9 in ``build/atu`` and ended SIGNOFF FAIL:
 22 checks pass, routing and drc fail, ir, lvs, slack, clocks, electrical
-and record are open. The excerpts are ``excerpts/top_signoff_4.txt`` and, for the own checks, ``excerpts/top_signoff_4_checks.txt``.
+and record are open. The excerpts are ``excerpts/top_signoff_4.txt`` and,
+for the own checks, ``excerpts/top_signoff_4_checks.txt``.
 
 .. list-table::
    :header-rows: 1
