@@ -96,6 +96,71 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
+# SPINE, WEST END
+# Sign-off's ir check of run top-signoff-4 read its worst VSS drop (1.913% against 1.8%) at the spine's west end,
+# where the request buffer's registers and their clock buffers draw most. On one placement, spine M6 straps at
+# 5.4 um cut the drop there by a quarter against 10.8 um (7.3 to 5.6 mV, runs/top_grid_1.rst, V1 and V6), but
+# over the whole spine they overflowed global routing where the partitions' outputs cross the spine's edges at
+# the first channel (x = 144 um). So a second set of straps lies halfway between the spine's pairs, from
+# west_strap_start to west_strap_end only, and none outside the outermost pairs. Each new strap takes the via
+# stacks of the strap of its own net one pitch half below, at the same M3 and M7 straps, which also cross it.
+# The new straps start 12 um from the die's west edge, so that request and return pins under them (on every second
+# M6 track) can leave on their own track first.
+set west_strap_start 12.0
+set west_strap_end 130.0
+set m6 [$tech findLayer M6]
+set half_pitch [ord::microns_to_dbu [expr {$spine_strap_pitch / 2}]]
+set start_dbu [ord::microns_to_dbu $west_strap_start]
+set end_dbu [ord::microns_to_dbu $west_strap_end]
+set spine_bottom_dbu [ord::microns_to_dbu $spine_bottom]
+set spine_top_dbu [ord::microns_to_dbu $spine_top]
+set west_added 0
+set west_vias 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set wires [$net getSWires]
+  if {[llength $wires] != 1} {
+    error "$net_name has [llength $wires] special wires, the west straps expect one"
+  }
+  set wire [lindex $wires 0]
+  # The spine's M6 straps of this net, by their lower edge.
+  set straps [dict create]
+  foreach box [$wire getWires] {
+    if {[$box isVia] || [$box getTechLayer] ne $m6} continue
+    if {[$box yMin] < $spine_bottom_dbu || [$box yMax] > $spine_top_dbu} continue
+    dict set straps [$box yMin] [$box yMax]
+  }
+  set lows [lsort -integer [dict keys $straps]]
+  if {[llength $lows] != $spine_straps} {
+    error "found [llength $lows] spine M6 straps of $net_name, expected $spine_straps"
+  }
+  # A new strap above every strap of this net but the top one.
+  foreach low [lrange $lows 0 end-1] {
+    set high [dict get $straps $low]
+    set new_low [expr {$low + $half_pitch}]
+    set new_high [expr {$high + $half_pitch}]
+    odb::dbSBox_create $wire $m6 $start_dbu $new_low $end_dbu $new_high STRIPE
+    incr west_added
+    foreach box [$wire getWires] {
+      if {![$box isVia]} continue
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$y < $low || $y > $high || [$box xMin] < $start_dbu || [$box xMax] > $end_dbu} continue
+      lassign [$box getViaXY] via_x via_y
+      set block_via [$box getBlockVia]
+      if {$block_via ne "NULL"} {
+        odb::dbSBox_create $wire $block_via $via_x [expr {$via_y + $half_pitch}] STRIPE
+      } else {
+        odb::dbSBox_create $wire [$box getTechVia] $via_x [expr {$via_y + $half_pitch}] STRIPE
+      }
+      incr west_vias
+    }
+  }
+}
+puts "spine west end: $west_added M6 straps and $west_vias vias added from x = $west_strap_start to $west_strap_end um"
+if {!$west_added || !$west_vias} {
+  error "no M6 strap added at the spine's west end"
+}
+
 # BUMPS
 # Bumps sit on a 50 um grid from (25, 25) um, VDD and VSS alternating in a checkerboard. Each becomes a pin on
 # its own net's M9 strap, as long as the 16 um pad above it and cut to the strap's ends.

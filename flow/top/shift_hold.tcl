@@ -48,6 +48,12 @@ repair_timing -hold -hold_margin 40 -max_buffer_percent 10
 # another tree or at a port, therefore get delay cells until they show a margin of their own, at the endpoint's
 # own pin or ahead of the port's buffer. Their func timing has room: the crossing is bounded to one core period
 # and the APB ports have 4 ns of 10 ns.
+# Paths from the scan_in ports to their chains' first registers get the same margin. This step read them at
+# +39.9 ps or more on the layout of run top-signoff-4 and sign-off at -55.5 ps (FF, scan_in[13]): the port's
+# long wire is estimated here unbuffered, and global routing's repair later buffers it (two buffers and 0.13 ns
+# from the port to u_serializer/issue_index[148]), while the capture leaf of the register tree arrives 176 ps
+# after the reference register of the ports' input delay. In the func constraints these paths have only a
+# maximum delay of one period, so delay cells cost nothing there.
 set apb_margin 130.0
 set apb_delay_cell HB4xp67_ASAP7_75t_L
 proc tree_instances {net} {
@@ -94,8 +100,12 @@ proc apb_paths {} {
   foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1       -slack_max $apb_margin] {
     set start [get_property $path startpoint]
     set end [get_property $path endpoint]
-    if {[get_property $start is_port] || ![dict exists $apb_tree [pin_instance $start]]} continue
-    if {![get_property $end is_port] && [dict exists $apb_tree [pin_instance $end]]} continue
+    if {[get_property $start is_port]} {
+      if {![string match scan_in* [get_full_name $start]]} continue
+    } else {
+      if {![dict exists $apb_tree [pin_instance $start]]} continue
+      if {![get_property $end is_port] && [dict exists $apb_tree [pin_instance $end]]} continue
+    }
     lappend found $end [get_property $path slack]
   }
   return $found
@@ -127,11 +137,11 @@ for {set round 1} {$round <= 8} {incr round} {
   estimate_parasitics -placement
 }
 if {[llength [apb_paths]]} {
-  error "paths from the APB tree still under $apb_margin ps of hold slack after 8 rounds"
+  error "paths from the APB tree or the scan inputs still under $apb_margin ps of hold slack after 8 rounds"
 }
 set_dont_use [get_lib_cells */$hold_cells]
 set report [open $reports/shift_hold.txt a]
-puts $report "\n$apb_added delay cells on paths from the APB tree, for a hold margin of $apb_margin ps"
+puts $report "\n$apb_added delay cells on paths from the APB tree and the scan inputs, for a hold margin of $apb_margin ps"
 close $report
 
 # Only new and resized cells move.
