@@ -137,7 +137,7 @@ $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/stamps/scan
 TOP_LATENCY = $(foreach corner,slow fast,$(TOP_ABSTRACT_DIR)/atu_partition_$(corner)_latency.txt)
 
 $(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/scan.odb $(TOP_LATENCY) top-force
-	scripts/stamp.sh $@ $< flow/top/cts.tcl flow/top/names.tcl flow/top/corners.tcl flow/top/layers.tcl $(TOP_SDC) $(TOP_ABSTRACT) $(TOP_LATENCY)
+	scripts/stamp.sh $@ $< flow/top/cts.tcl flow/top/leaf_split.tcl flow/top/names.tcl flow/top/corners.tcl flow/top/layers.tcl $(TOP_SDC) $(TOP_ABSTRACT) $(TOP_LATENCY)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/stamps/cts
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/cts.log flow/top/cts.tcl

@@ -238,6 +238,16 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx24_ASAP7_75t_L -buf_list
   -clustering_unbalance_ratio 0.9 -balance_levels -repair_clock_nets
 detailed_placement
 
+# SPREAD LEAVES
+# The tree builder leaves some leaf nets far wider than its cluster diameter: on the tree of run top-signoff-4,
+# 20 of 641 leaf nets had a sink over 30 um from its leaf buffer, up to 75 um (clknet_leaf_132_clock_registers,
+# 6 sinks over 110 um). Sign-off read 6 clock pins over 60 ps of slew at TT on such nets (worst 108.9 ps at
+# u_serializer/issue_select[45], 59 um from its leaf buffer), and its hold misses end at leaves 131 ps behind
+# their driver. On each leaf net, the sinks farther than leaf_reach from the leaf buffer get a copy of it at
+# their centroid, one for those on each side of the buffer, along the net's longer extent.
+source flow/top/leaf_split.tcl
+split_spread_leaves 25.0
+
 # BALANCE
 # The gated trees, the ungated registers and the partitions' registers end at different depths. Each group's
 # mean late arrival at the slow corner is brought to the latest group's by delay buffers at the group's root,

@@ -1,4 +1,5 @@
-# Post-route ECO of the top: threshold-voltage swaps on the extracted route, in one session, with no new routing.
+# Post-route ECO of the top: threshold-voltage swaps on the extracted route, in one session, with no new routing:
+# faster flavours on setup paths and at pins over the slew limit, slower ones on hold paths.
 #
 # An L, R or SL variant of an ASAP7 cell has the same outline and the same pin shapes, so a swap between them
 # keeps every wire valid and needs only a new GDS. Each swap is checked against that below, and the stage stops
@@ -152,7 +153,54 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 set slew_after [llength [slew_violators]]
 puts "slew: $slew_before pins over the limit, $slew_swaps drivers swapped, $slew_after pins over after"
-# Hold is not repaired here: the report below gives it after the swaps, and sign-off judges it.
+
+# HOLD
+# Sign-off read -11.0 ps at FF in func and mbist on the layout of run top-signoff-4 (u_group/group_bank[23] to
+# u_serializer/issue_select[21] and 4 more endpoints, whose capture leaf arrives 133 ps after its driver), as
+# this stage did on the same route. The cells on hold paths under the margin, the launching register among them,
+# get a slower flavour, one at a time, worst path first. A swap is kept where the path's hold improves, hold at
+# both corners stays at or above where it stood, and setup at SS stays at or above its floor (the margin, or the
+# worst setup slack where that is lower). Only L and SL cells can slow down, so this repairs a few picoseconds a
+# path at most.
+set hold_margin 5.0
+set setup_floor [expr {min($setup_margin, [worst_setup])}]
+proc hold_slack {end} {
+  return [get_property [lindex [find_timing_paths -path_delay min -to $end] 0] slack]
+}
+proc try_slower {instance end} {
+  set old [$instance getMaster]
+  if {![regexp {^(.*_)(L|R|SL)$} [$old getName] -> stem flavour]} {
+    return 0
+  }
+  set floor [worst_hold]
+  set slack [hold_slack $end]
+  foreach slower [dict get {SL {R L} L {R} R {}} $flavour] {
+    set master [$::db findMaster $stem$slower]
+    if {$master eq "NULL"} continue
+    $instance swapMaster $master
+    if {[hold_slack $end] > $slack && [worst_hold] >= $floor && [worst_setup] >= $::setup_floor} {
+      return 1
+    }
+    $instance swapMaster $old
+  }
+  return 0
+}
+set hold_before [worst_hold]
+set hold_repair_swaps 0
+set hold_tried [dict create]
+foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $hold_margin] {
+  set end [get_property $path endpoint]
+  foreach point [get_property $path points] {
+    set iterm [sta::sta_to_db_pin [get_property $point pin]]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+    set instance [$iterm getInst]
+    if {[[$instance getMaster] isBlock] || [dict exists $hold_tried [$instance getName]]} continue
+    dict set hold_tried [$instance getName] 1
+    incr hold_repair_swaps [try_slower $instance $end]
+  }
+}
+puts [format "hold: %d cells on hold paths under %.1f ps tried, %d swapped to a slower flavour, worst hold %.1f ps to %.1f ps" \
+  [dict size $hold_tried] $hold_margin $hold_repair_swaps $hold_before [worst_hold]]
 
 # Every change must be a swap between flavours of one cell with the same outline and pins, or the stage stops.
 proc pin_shapes {master} {
@@ -190,7 +238,8 @@ if {[llength [$block getInsts]] != [dict size $before]} {
   error "the ECO removed cells"
 }
 puts $report "\n$swapped threshold-voltage swaps ($flavours): $hold_swaps hold cells and $logic_swaps other cells\
-  on setup paths, $slew_swaps drivers of pins over the slew limit ($slew_before pins before, $slew_after after)"
+  on setup paths, $slew_swaps drivers of pins over the slew limit ($slew_before pins before, $slew_after after),\
+  $hold_repair_swaps cells on hold paths to a slower flavour"
 
 set lost [lmap net $wired {
   if {[$net getWire] ne "NULL"} continue
