@@ -50,6 +50,50 @@ flush $report
 # extracted route.
 set hold_cells HB*xp67_ASAP7_75t_*
 repair_design -slew_margin 20 -cap_margin 10
+
+# LONG WIRES TO OUTPUT PORT BUFFERS
+# Sign-off read 410.8 ps of slew against 320 ps at SS on the layout of run top-signoff-4 at output38337/A
+# (ret_data[87]), whose INVx2 driver stands 141 um from the port buffer at the die's west edge, and 351.2 ps at
+# output37857/A (ret_data[115], 131 um); this stage's estimate had passed both under its 20% margin. Each
+# output port buffer whose input driver stands farther than port_wire_limit away gets a buffer halfway.
+# A halfway point over a partition is left alone, since the legalizer would have to carry the buffer out of it.
+proc over_block {x y} {
+  set halo [expr {2 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  foreach instance [[ord::get_db_block] getInsts] {
+    if {![[$instance getMaster] isBlock]} continue
+    set box [$instance getBBox]
+    if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+      return 1
+    }
+  }
+  return 0
+}
+set port_wire_limit 100.0
+set port_wire_buffers 0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach buffer [get_cells output*] {
+  set instance [sta::sta_to_db_inst $buffer]
+  set input [$instance findITerm A]
+  if {$input eq "NULL"} continue
+  set net [$input getNet]
+  if {$net eq "NULL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [$input getAvgXY] found x1 y1
+  lassign [$driver getAvgXY] found x2 y2
+  if {abs($x1 - $x2) + abs($y1 - $y2) <= $port_wire_limit * $dbu} continue
+  set mid_x [expr {($x1 + $x2) / 2}]
+  set mid_y [expr {($y1 + $y2) / 2}]
+  if {[over_block $mid_x $mid_y]} continue
+  incr port_wire_buffers
+  set name port_wire_buffer_$port_wire_buffers
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets -of_objects [get_pins [$instance getName]/A]] \
+    -load_pins [get_pins [$instance getName]/A] \
+    -location [list [expr {double($mid_x) / $dbu}] [expr {double($mid_y) / $dbu}]] \
+    -buffer_name $name -net_name ${name}_net
+}
+puts "output port buffers over $port_wire_limit um from their driver: $port_wire_buffers, each given a buffer halfway"
+
 repair_timing -setup -setup_margin 55 -repair_tns 100
 unset_dont_use [get_lib_cells */$hold_cells]
 repair_timing -hold -hold_margin 30 -setup_margin 45 -max_buffer_percent 40
