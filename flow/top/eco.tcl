@@ -165,7 +165,7 @@ puts "slew: $slew_before pins over the limit, $slew_swaps drivers swapped, $slew
 set hold_margin 5.0
 set setup_floor [expr {min($setup_margin, [worst_setup])}]
 proc hold_slack {end} {
-  return [get_property [lindex [find_timing_paths -path_delay min -to $end] 0] slack]
+  return [get_property [lindex [find_timing_paths -path_delay min -to [get_pins $end]] 0] slack]
 }
 proc try_slower {instance end} {
   set old [$instance getMaster]
@@ -185,17 +185,29 @@ proc try_slower {instance end} {
   }
   return 0
 }
+# The paths are read in full before any swap, since a swap invalidates the path objects. Ports as endpoints are
+# left out: the hold cells ahead of them were placed by the routing stage's repair, and their paths have no
+# register to slow down here.
 set hold_before [worst_hold]
 set hold_repair_swaps 0
 set hold_tried [dict create]
+set hold_paths {}
 foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $hold_margin] {
   set end [get_property $path endpoint]
+  if {[get_property $end is_port]} continue
+  set instances {}
   foreach point [get_property $path points] {
     set iterm [sta::sta_to_db_pin [get_property $point pin]]
     if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
-    set instance [$iterm getInst]
-    if {[[$instance getMaster] isBlock] || [dict exists $hold_tried [$instance getName]]} continue
-    dict set hold_tried [$instance getName] 1
+    lappend instances [[$iterm getInst] getName]
+  }
+  lappend hold_paths [get_full_name $end] $instances
+}
+foreach {end instances} $hold_paths {
+  foreach name $instances {
+    set instance [$block findInst $name]
+    if {[[$instance getMaster] isBlock] || [dict exists $hold_tried $name]} continue
+    dict set hold_tried $name 1
     incr hold_repair_swaps [try_slower $instance $end]
   }
 }
