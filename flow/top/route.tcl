@@ -47,9 +47,10 @@ flush $report
 # request port paths, so hold repair now keeps 45 ps of setup slack. The slew margin answers the 159 pins over
 # the slew limit at SS in that run's sign-off, up to 449 ps on the serializer's select nets, which this stage's
 # estimate had passed. The setup margin grows from 40 to 55 ps by the same run's loss from this stage to the
-# extracted route.
+# extracted route. With a slew margin of 20%, sign-off of run top-signoff-4 still read 61 pins over the limit
+# before the ECO and 14 after it at FF, up to 327 ps on scan enable nets (2% over), so the margin is now 30%.
 set hold_cells HB*xp67_ASAP7_75t_*
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 10
 
 # LONG WIRES TO OUTPUT PORT BUFFERS
 # Sign-off read 410.8 ps of slew against 320 ps at SS on the layout of run top-signoff-4 at output38337/A
