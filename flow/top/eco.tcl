@@ -161,21 +161,23 @@ puts "slew: $slew_before pins over the limit, $slew_swaps drivers swapped, $slew
 # get a slower flavour, one at a time, worst path first. A swap is kept where the path's hold improves, hold at
 # both corners stays at or above where it stood, and setup at SS stays at or above its floor (the margin, or the
 # worst setup slack where that is lower). Only L and SL cells can slow down, so this repairs a few picoseconds a
-# path at most.
+# path at most. On the route of run top-signoff-4 it slowed 146 of 685 cells tried: FF hold -11.0 to -8.9 ps.
 set hold_margin 5.0
 set setup_floor [expr {min($setup_margin, [worst_setup])}]
 proc hold_slack {end} {
   return [get_property [lindex [find_timing_paths -path_delay min -to [get_pins $end]] 0] slack]
 }
-proc try_slower {instance end} {
+# One swap along a table of flavours, kept where the endpoint's hold improves, hold at both corners stays at or
+# above where it stood, and setup at SS stays at or above its floor.
+proc try_for_hold {instance end table} {
   set old [$instance getMaster]
   if {![regexp {^(.*_)(L|R|SL)$} [$old getName] -> stem flavour]} {
     return 0
   }
   set floor [worst_hold]
   set slack [hold_slack $end]
-  foreach slower [dict get {SL {R L} L {R} R {}} $flavour] {
-    set master [$::db findMaster $stem$slower]
+  foreach other [dict get $table $flavour] {
+    set master [$::db findMaster $stem$other]
     if {$master eq "NULL"} continue
     $instance swapMaster $master
     if {[hold_slack $end] > $slack && [worst_hold] >= $floor && [worst_setup] >= $::setup_floor} {
@@ -185,6 +187,8 @@ proc try_slower {instance end} {
   }
   return 0
 }
+set slower {SL {R L} L {R} R {}}
+set faster {R {SL L} L {SL} SL {}}
 # The paths are read in full before any swap, since a swap invalidates the path objects. Ports as endpoints are
 # left out: the hold cells ahead of them were placed by the routing stage's repair, and their paths have no
 # register to slow down here.
@@ -208,9 +212,31 @@ foreach {end instances} $hold_paths {
     set instance [$block findInst $name]
     if {[[$instance getMaster] isBlock] || [dict exists $hold_tried $name]} continue
     dict set hold_tried $name 1
-    incr hold_repair_swaps [try_slower $instance $end]
+    incr hold_repair_swaps [try_for_hold $instance $end $slower]
   }
 }
+# An endpoint still under zero gets its capture leaf buffer, and then that buffer's driver, in a faster flavour,
+# which moves its clock earlier: the misses of run top-signoff-4 end at a leaf whose input wire takes over 100 ps.
+set clock_swaps 0
+foreach {end instances} $hold_paths {
+  if {[hold_slack $end] >= 0.0} continue
+  set iterm [sta::sta_to_db_pin [get_pins $end]]
+  set clock [[$iterm getInst] findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+  set leaf [[[$clock getNet] getFirstOutput] getInst]
+  set leaf_input [$leaf findITerm A]
+  set buffers [list $leaf]
+  if {$leaf_input ne "NULL" && [$leaf_input getNet] ne "NULL" && [[$leaf_input getNet] getFirstOutput] ne "NULL"} {
+    lappend buffers [[[$leaf_input getNet] getFirstOutput] getInst]
+  }
+  foreach buffer $buffers {
+    if {![string match BUF* [[$buffer getMaster] getName]] || [dict exists $hold_tried [$buffer getName]]} continue
+    dict set hold_tried [$buffer getName] 1
+    incr clock_swaps [try_for_hold $buffer $end $faster]
+  }
+}
+incr hold_repair_swaps $clock_swaps
+puts "hold: $clock_swaps clock buffers of capture leaves swapped to a faster flavour"
 puts [format "hold: %d cells on hold paths under %.1f ps tried, %d swapped to a slower flavour, worst hold %.1f ps to %.1f ps" \
   [dict size $hold_tried] $hold_margin $hold_repair_swaps $hold_before [worst_hold]]
 
@@ -251,7 +277,8 @@ if {[llength [$block getInsts]] != [dict size $before]} {
 }
 puts $report "\n$swapped threshold-voltage swaps ($flavours): $hold_swaps hold cells and $logic_swaps other cells\
   on setup paths, $slew_swaps drivers of pins over the slew limit ($slew_before pins before, $slew_after after),\
-  $hold_repair_swaps cells on hold paths to a slower flavour"
+  $hold_repair_swaps on hold paths ($clock_swaps of them capture clock buffers to a faster flavour, the rest\
+  cells on the paths to a slower one)"
 
 set lost [lmap net $wired {
   if {[$net getWire] ne "NULL"} continue

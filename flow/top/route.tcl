@@ -47,8 +47,8 @@ flush $report
 # request port paths, so hold repair now keeps 45 ps of setup slack. The slew margin answers the 159 pins over
 # the slew limit at SS in that run's sign-off, up to 449 ps on the serializer's select nets, which this stage's
 # estimate had passed. The setup margin grows from 40 to 55 ps by the same run's loss from this stage to the
-# extracted route. With a slew margin of 20%, sign-off of run top-signoff-4 still read 61 pins over the limit
-# before the ECO and 14 after it at FF, up to 327 ps on scan enable nets (2% over), so the margin is now 30%.
+# extracted route. With a slew margin of 20%, the ECO of run top-signoff-4 read 61 pins over the limit on the
+# extracted route, and sign-off 14 after the ECO at FF, up to 327 ps on scan enable nets, so the margin is now 30%.
 set hold_cells HB*xp67_ASAP7_75t_*
 repair_design -slew_margin 30 -cap_margin 10
 
