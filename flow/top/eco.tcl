@@ -215,30 +215,29 @@ foreach {end instances} $hold_paths {
     incr hold_repair_swaps [try_for_hold $instance $end $slower]
   }
 }
-# An endpoint still under zero gets its capture leaf buffer, and then that buffer's driver, in a faster flavour,
-# which moves its clock earlier: the misses of run top-signoff-4 end at a leaf whose input wire takes over 100 ps.
+# An endpoint still under the margin gets the buffers that clock it, from its leaf buffer up three levels, in a
+# faster flavour, which moves its clock earlier: the misses of run top-signoff-4 end at a leaf whose input wire
+# takes over 100 ps. On that run's route the leaf buffer and its driver took FF hold from -8.9 to -0.6 ps.
 set clock_swaps 0
 foreach {end instances} $hold_paths {
-  if {[hold_slack $end] >= 0.0} continue
-  set iterm [sta::sta_to_db_pin [get_pins $end]]
-  set clock [[$iterm getInst] findITerm CLK]
-  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
-  set leaf [[[$clock getNet] getFirstOutput] getInst]
-  set leaf_input [$leaf findITerm A]
-  set buffers [list $leaf]
-  if {$leaf_input ne "NULL" && [$leaf_input getNet] ne "NULL" && [[$leaf_input getNet] getFirstOutput] ne "NULL"} {
-    lappend buffers [[[$leaf_input getNet] getFirstOutput] getInst]
-  }
-  foreach buffer $buffers {
-    if {![string match BUF* [[$buffer getMaster] getName]] || [dict exists $hold_tried [$buffer getName]]} continue
-    dict set hold_tried [$buffer getName] 1
-    incr clock_swaps [try_for_hold $buffer $end $faster]
+  if {[hold_slack $end] >= $hold_margin} continue
+  set instance [[sta::sta_to_db_pin [get_pins $end]] getInst]
+  set input [$instance findITerm CLK]
+  for {set level 1} {$level <= 3} {incr level} {
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} break
+    set buffer [[[$input getNet] getFirstOutput] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} break
+    if {![dict exists $hold_tried [$buffer getName]]} {
+      dict set hold_tried [$buffer getName] 1
+      incr clock_swaps [try_for_hold $buffer $end $faster]
+    }
+    set input [$buffer findITerm A]
   }
 }
 incr hold_repair_swaps $clock_swaps
 puts "hold: $clock_swaps clock buffers of capture leaves swapped to a faster flavour"
-puts [format "hold: %d cells on hold paths under %.1f ps tried, %d swapped to a slower flavour, worst hold %.1f ps to %.1f ps" \
-  [dict size $hold_tried] $hold_margin $hold_repair_swaps $hold_before [worst_hold]]
+puts [format "hold: %d cells on hold paths under %.1f ps tried, %d swapped (%d clock buffers), worst hold %.1f ps to %.1f ps" \
+  [dict size $hold_tried] $hold_margin $hold_repair_swaps $clock_swaps $hold_before [worst_hold]]
 
 # Every change must be a swap between flavours of one cell with the same outline and pins, or the stage stops.
 proc pin_shapes {master} {
