@@ -95,3 +95,21 @@ pins over 60 ps at TT (worst 108.9 ps at
 ``u_serializer/issue_select[45]``) remain on that tree, which has no split
 leaves, and the port registers stay within the window after the 7 clock
 buffer swaps.
+
+Build and sign-off
+------------------
+
+- Global route: no overflow after 5 extra iterations; before repair
+  -121.2 ps (SS) / -80.7 ps (FF), after repair -16.5 ps / +6.2 ps; 84 port
+  wire buffers, 917 slew buffers, 332 hold buffers; 43 split leaf buffers.
+- Detailed route: 0 markers after 8 iterations (96 minutes).
+- ECO: setup -101.7 to +10.1 ps at SS, hold +5.3 ps (SS) / +12.3 ps (FF),
+  239 swaps.
+- Shift hold stage: 39 delay cells on APB and scan_in paths.
+- Sign-off, ``--only slack,clocks,electrical,ir -j 13``
+  (``build/signoff/atu-s5``): slack passes in every mode and corner
+  (setup +17.0 ps, hold +5.3 ps); clocks passes (no clock pin over the
+  slew limit); ir VSS 1.836% against 1.8% (VDD passes); electrical 2 pins
+  over at every corner (place32762/A, 363.2 ps at SS). The whole run
+  (drc, lvs, routing and the rest) was not run on this layout.
+- Own check ``make check-flat-timing``: fails (see its log); not analysed.
