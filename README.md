@@ -19,6 +19,13 @@ The router left 6 markers on the clock port's net at its pin; run
 
 ## Targets and results
 
+**Latest (run `top-signoff-5`, `runs/top_signoff_5.rst`, scripts of commit
+450a39b):** the top rebuilt from the grid stage routes with 0 detailed-route
+markers; sign-off's slack (setup +17.0 ps, hold +5.3 ps, every mode) and
+clocks checks pass; ir VSS 1.836% against 1.8%; electrical 2 pins over.
+Only those four checks ran on this layout; the figures below are older
+where they name another run.
+
 The design is **not signed off**. The partition is: rebuilt from an empty
 folder, it gave SIGNOFF PASS again in run `make-signoff-1`
 (`runs/make_signoff_1.rst`, scripts of commit 175d79b). The top was built
