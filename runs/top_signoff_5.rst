@@ -112,4 +112,6 @@ Build and sign-off
   slew limit); ir VSS 1.836% against 1.8% (VDD passes); electrical 2 pins
   over at every corner (place32762/A, 363.2 ps at SS). The whole run
   (drc, lvs, routing and the rest) was not run on this layout.
-- Own check ``make check-flat-timing``: fails (see its log); not analysed.
+- Own check ``make check-flat-timing``: fails; its last lines are in
+  ``excerpts/top_signoff_5.txt``, not yet analysed. Layout picture:
+  ``images/top_route_7.png`` (the routing stage's picture).
