@@ -124,7 +124,7 @@ $(PARTITION_BUILD)/final/6_final.gds: $(PARTITION_BUILD)/final/6_final.odb
 # Each corner's Liberty is written in a session of its own, because with several corners loaded every view gets
 # the slow clock-to-output.
 $(PARTITION_BUILD)/stamps/views: $(PARTITION_BUILD)/final/6_final.odb partition-force
-	scripts/stamp.sh $@ $< flow/partition/views.tcl flow/partition/views.sdc $(PARTITION_COMMON)
+	scripts/stamp.sh $@ $< flow/partition/views.tcl flow/partition/views.sdc scripts/merge_views.py $(PARTITION_COMMON)
 
 $(PARTITION_BUILD)/views/atu_partition_%.lib: $(PARTITION_BUILD)/stamps/views
 	mkdir -p $(@D)

@@ -6,7 +6,7 @@ mkdir -p $log_dir
 source scripts/steps.sh
 
 # FUNCTION
-step model-selftest python3 -m pytest -q tests/model
+step model-selftest python3 -m pytest -q tests/model tests/flow
 step signoff-function signoff run signoff/atu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 8
 step signoff-partition-design signoff run signoff/atu_partition.toml --only lock,design --out build/signoff/ci-partition-design
 
