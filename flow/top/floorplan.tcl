@@ -248,6 +248,10 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # CORE CLOCK MUX
 # The mux is the root of the core tree, so it is fixed at the spine's west end, where the trunk from the clock
 # pin arrives. Left to the placer it joins scan_clk and scan_mode at the south edge, 300 um from the clock pin.
+# Sign-off's ir check of run top-signoff-5 read the worst VSS drop (1.836% against 1.8%) at this mux, then at
+# x = 6 um, where the grid feeds the rows from the east only and the spine's second M6 straps (pdn.tcl, west end)
+# have not begun. The mux now starts 2 um inside those straps' west end.
+set root_x_min 14.0
 set root_row ""
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -264,7 +268,9 @@ foreach instance [$block getInsts] {
     lappend taken [list [$box xMin] [$box xMax]]
   }
 }
+set site_dbu [[$root_row getSite] getWidth]
 set x [$row_box xMin]
+set x [expr {$x + int(ceil(double([ord::microns_to_dbu $root_x_min] - $x) / $site_dbu)) * $site_dbu}]
 foreach instance [$block getInsts] {
   if {![string match u_core_clock_mux/* [$instance getName]]} continue
   set cell_width [[$instance getMaster] getWidth]
