@@ -155,12 +155,18 @@ dict for {stage pins} $gate_pins {
 # Sign-off holds the registers on the request and return ports within 62.5 ps of the mean arrival of all the
 # top's registers. On the shared register tree of run make-signoff-1, 217 of 2,314 were further off at FF, the
 # return registers late. The ungated ones therefore get a tree of their own, which the balance below brings to
-# the others' arrival as a whole.
+# the others' arrival as a whole. Sign-off also counts the core reset synchronizer, whose flops rst_n resets:
+# on the layout of run make-signoff-2 its second stage was clocked 100.3 ps after the mean at SS (limit 62.5 ps)
+# on the shared register tree, so the registers behind rst_n join the port tree too.
 set port_registers [dict create]
 foreach cell [concat \
-    [get_fanout -from [get_ports req_* -filter "direction == input"] -endpoints_only -only_cells] \
+    [get_fanout -from [get_ports {req_* rst_n} -filter "direction == input"] -endpoints_only -only_cells] \
     [get_fanin -to [get_ports {req_ready ret_*}] -startpoints_only -only_cells]] {
   dict set port_registers [[sta::sta_to_db_inst $cell] getName] 1
+}
+set reset_registers [lmap cell [get_fanout -from [get_ports rst_n] -endpoints_only -only_cells] {get_full_name $cell}]
+if {[llength $reset_registers] < 2} {
+  error "rst_n resets [llength $reset_registers] registers, expected the two of the core reset synchronizer"
 }
 set port_sinks {}
 set other_sinks {}

@@ -95,6 +95,40 @@ foreach buffer [get_cells output*] {
 }
 puts "output port buffers over $port_wire_limit um from their driver: $port_wire_buffers, each given a buffer halfway"
 
+# LONG WIRES FROM LOGIC CELLS
+# Sign-off read 345.2 ps of slew against 320 ps at SS on the layout of run make-signoff-2 at
+# u_return/ret_data[400]/D, whose only driver, an OA21x2 of SL, stands 157 um away, and 332.0 ps at
+# ret_data[484]/D (153 um); the estimate here had passed both. That layout had 102 such nets from an OA21x2 to a
+# register over 100 um, and no other logic cell drove a two-pin net that far; buffers and inverters are sized
+# by repair_design. Each two-pin net whose driver is a logic cell and whose load stands over port_wire_limit
+# away gets a buffer halfway, as the port wires above do.
+set logic_wire_buffers 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 2 || [llength [$net getBTerms]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set load [lindex [lsearch -all -inline -not -exact $iterms $driver] 0]
+  if {$load eq "" || [$load isOutputSignal]} continue
+  set driver_master [[$driver getInst] getMaster]
+  if {[$driver_master isBlock] || [[[$load getInst] getMaster] isBlock]} continue
+  if {[regexp {^(BUF|INV|HB)} [$driver_master getName]]} continue
+  lassign [$load getAvgXY] found x1 y1
+  lassign [$driver getAvgXY] found x2 y2
+  if {abs($x1 - $x2) + abs($y1 - $y2) <= $port_wire_limit * $dbu} continue
+  set mid_x [expr {($x1 + $x2) / 2}]
+  set mid_y [expr {($y1 + $y2) / 2}]
+  if {[over_block $mid_x $mid_y]} continue
+  incr logic_wire_buffers
+  set name logic_wire_buffer_$logic_wire_buffers
+  set load_pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets -of_objects $load_pin] -load_pins $load_pin \
+    -location [list [expr {double($mid_x) / $dbu}] [expr {double($mid_y) / $dbu}]] \
+    -buffer_name $name -net_name ${name}_net
+}
+puts "two-pin nets from a logic cell over $port_wire_limit um: $logic_wire_buffers, each given a buffer halfway"
+
 repair_timing -setup -setup_margin 55 -repair_tns 100
 unset_dont_use [get_lib_cells */$hold_cells]
 repair_timing -hold -hold_margin 30 -setup_margin 45 -max_buffer_percent 40
