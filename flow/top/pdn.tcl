@@ -116,6 +116,8 @@ set spine_bottom_dbu [ord::microns_to_dbu $spine_bottom]
 set spine_top_dbu [ord::microns_to_dbu $spine_top]
 set west_added 0
 set west_vias 0
+set west_rectangles 0
+set stack_layers [list [$tech findLayer M4] [$tech findLayer M5]]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set wires [$net getSWires]
@@ -142,9 +144,18 @@ foreach net_name {VDD VSS} {
     odb::dbSBox_create $wire $m6 $start_dbu $new_low $end_dbu $new_high STRIPE
     incr west_added
     foreach box [$wire getWires] {
-      if {![$box isVia]} continue
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
       if {$y < $low || $y > $high || [$box xMin] < $start_dbu || [$box xMax] > $end_dbu} continue
+      # A stack also holds plain M4 rectangles beside its vias, which pdngen adds to fill the M4 landing; without
+      # them every copied stack broke M4.AUX.3 and M4.W.5 in sign-off's drc (1,136 markers each, run
+      # make-signoff-2).
+      if {![$box isVia]} {
+        if {[lsearch -exact $stack_layers [$box getTechLayer]] < 0} continue
+        odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [expr {[$box yMin] + $half_pitch}] \
+          [$box xMax] [expr {[$box yMax] + $half_pitch}] STRIPE
+        incr west_rectangles
+        continue
+      }
       lassign [$box getViaXY] via_x via_y
       set block_via [$box getBlockVia]
       if {$block_via ne "NULL"} {
@@ -156,8 +167,8 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-puts "spine west end: $west_added M6 straps and $west_vias vias added from x = $west_strap_start to $west_strap_end um"
-if {!$west_added || !$west_vias} {
+puts "spine west end: $west_added M6 straps, $west_vias vias and $west_rectangles M4 and M5 rectangles added from x = $west_strap_start to $west_strap_end um"
+if {!$west_added || !$west_vias || !$west_rectangles} {
   error "no M6 strap added at the spine's west end"
 }
 
