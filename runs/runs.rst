@@ -193,6 +193,30 @@ placement, the routability estimate's global route). Area is the die.
      - 0
      - 6 router markers on ``clk`` at its pin
      - 578.88 x 289.44 = 167,551
+   * - ``top-signoff-5``
+     - atu from the grid stage: west-end straps, spread leaves split, hold
+       round in the ECO
+     - 450a39b
+     - GDS; sign-off with ``--only slack,clocks,electrical,ir``
+     - +17.0 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - 0
+     - 0 router markers; drc not run
+     - 578.88 x 289.44 = 167,551
+   * - ``make-signoff-2``
+     - both levels rebuilt from an empty folder by one ``make signoff``;
+       partition views tabled over input slew
+     - fd06e14 (started at c1a2988)
+     - GDS of both levels; whole sign-off runs (partition SIGNOFF PASS; top
+       open on clocks, electrical, drc, lvs, record)
+     - +5.0 (partition); +20.9 (top, sign-off)
+     - 0
+     - +5.8 (partition); +5.1 (top, FF, sign-off)
+     - 0
+     - 0 router markers; top drc: M4.AUX.3 and M4.W.5 at the copied west-end
+       via stacks
+     - 578.88 x 289.44 = 167,551
 
 Records:
 
@@ -235,5 +259,11 @@ Records:
   port-register tree and the swap-only ECO (and the ECO trials on the route
   of ``make-signoff-1``), its fifth whole sign-off run, and the own checks
   on its layout
+- ``top_signoff_5.rst``: the top from the grid stage with the west-end
+  straps, split leaves and the ECO's hold round, and four sign-off checks
+- ``make_signoff_2.rst``: both levels from an empty folder in one
+  ``make signoff``, with the partition's views tabled over input slew: the
+  partition signed off again, the top's sixth whole sign-off run, and every
+  own check
 
 Short report excerpts of the newest runs are in ``excerpts/``.
