@@ -33,8 +33,7 @@ Partition
 The partition's sign-off took 1,108 s on 3 cores. Setup is +5.0 ps and hold
 +5.8 ps (+7.7 and +5.3 ps in run ``make-signoff-1`` from the same partition
 scripts on the earlier machine); static drop in the own check at 1.25 times
-the FP32-add load 0.424% (VSS), under 0.75%. The own check's skew and
-insertion figures come from the partition's clocks check, which passes.
+the FP32-add load 0.424% (VSS), under 0.75%.
 
 Partition views
 ---------------
