@@ -46,6 +46,7 @@ pin, ``u_core_clock_mux/wire43021/A`` at 383.5 ps, a BUFx16f at the end of
 Own checks on this layout: flat timing meets setup (+5.0 ps) and hold
 (+5.4 ps) in every mode and corner and fails on its clock line (insertion
 741.6 ps, skew 174.9 ps at SS, 183.8 ps at FF); SLVT 2.95% of 290,410 cells;
-n-well taps and the floorplan pass. The top's scan shift and own IR check on
-this layout were still running when this record was written and are not
-recorded. The picture is ``images/top_route_9.png``.
+n-well taps and the floorplan pass. The top's scan shift passes (16 chains,
+2,395 shifts; its self-test rejects the crossed chains). The own IR check at
+1.25 times each virus load: FP32-add VDD 2.000%, VSS 2.271% against 2.25%
+(fails), March C- VDD 1.629%, VSS 1.886%. The picture is ``images/top_route_9.png``.
