@@ -53,10 +53,10 @@ unless a row names another run.
 | Partition utilization | 54% | 54.2% at the floorplan, 57.8% routed | `make-signoff-1` |
 | Top channels | <= 12 um | 11.664 um; the check passes on the placement of run `top-signoff-4` | `make check-top-floorplan` in the CI dry run at c916dae, and on `top-signoff-4`; the floorplan script is unchanged since |
 | Port budgets, modes | req 0.5 ns, ret 0.625 ns, APB 4.0 ns, scan 5.0 ns; func, shift, mbist | partition: met in all modes in sign-off | `make-signoff-1` |
-| Clock skew, insertion | <= 100 ps; <= 595 ps from the corner pin | partition 41.1 ps, 202.7 ps; flat over both levels from the clk pin, extracted: skew 151.5 ps (SS) and 172.1 ps (FF), insertion 732.6 ps at SS (open: `top_skew`) | partition `make-signoff-1`; `make check-flat-timing` on `top-signoff-4` |
+| Clock skew, insertion | <= 100 ps; <= 595 ps from the corner pin | partition 41.1 ps, 202.7 ps (`make-signoff-1`); flat over both levels from the clk pin, extracted: skew 174.9 ps (SS) and 183.8 ps (FF), insertion 741.6 ps at SS (open: `top_skew`) | `make check-flat-timing` on `top-signoff-6` |
 | Static IR drop, partition | 0.6% at the workload (sign-off); 0.75% at 1.25 x the worse virus load (own check) | 0.341% (sign-off); 0.426% (own check, FP32-add load, VSS) | `make-signoff-1` |
-| Static IR drop, top | 1.8% (sign-off); 2.25% at 1.25 x (own check) | sign-off: VDD passes, VSS 1.913%; own check at 1.25 x the FP32-add load: VDD 2.100%, VSS 2.400%; March C- see `signoff/pending` (open) | `top-signoff-4` |
-| Routing DRC | 0 markers, decks clean | partition 0, drc and lvs pass (`make-signoff-1`); top: 6 router markers on net `clk` at its pin; lvs no shorts or opens and no wire missing from the GDS on the corrected ECO, `wells` open on tapped n-wells inside `u_partition_7`, own n-well check passes; drc fails on the first ECO's layout (trunk width, lost patches) and has not run on the corrected one | `top-signoff-4` |
+| Static IR drop, top | 1.8% (sign-off); 2.25% at 1.25 x (own check) | sign-off: passes on both rails; own check at 1.25 x the FP32-add load: VDD 2.000%, VSS 2.271% (open: `top_ir`); March C- VDD 1.629%, VSS 1.886% | `top-signoff-6` |
+| Routing DRC | 0 markers, decks clean | partition 0, drc and lvs pass (`make-signoff-2`); top: 0 router markers, routing and drc pass (337 of 1,682 windows), lvs no shorts or opens, `wells` item open on tapped n-wells inside `u_partition_7` (`tool:` row), own n-well check passes | `top-signoff-6` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 86.7% and 75.0% | `make-signoff-1` |
 
 ## Status
