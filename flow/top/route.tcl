@@ -70,28 +70,34 @@ proc over_block {x y} {
   return 0
 }
 set port_wire_limit 100.0
-set port_wire_buffers 0
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-foreach buffer [get_cells output*] {
-  set instance [sta::sta_to_db_inst $buffer]
-  set input [$instance findITerm A]
-  if {$input eq "NULL"} continue
-  set net [$input getNet]
-  if {$net eq "NULL"} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  lassign [$input getAvgXY] found x1 y1
+# A BUFx4f halfway between a driver and one load pin, both iterms, if they stand over port_wire_limit apart and
+# the halfway point is clear of the partitions; returns 1 if one was inserted. Buffers of a prefix are numbered.
+proc buffer_halfway {driver load prefix} {
+  lassign [$load getAvgXY] found x1 y1
   lassign [$driver getAvgXY] found x2 y2
-  if {abs($x1 - $x2) + abs($y1 - $y2) <= $port_wire_limit * $dbu} continue
+  if {abs($x1 - $x2) + abs($y1 - $y2) <= $::port_wire_limit * $::dbu} {
+    return 0
+  }
   set mid_x [expr {($x1 + $x2) / 2}]
   set mid_y [expr {($y1 + $y2) / 2}]
-  if {[over_block $mid_x $mid_y]} continue
-  incr port_wire_buffers
-  set name port_wire_buffer_$port_wire_buffers
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets -of_objects [get_pins [$instance getName]/A]] \
-    -load_pins [get_pins [$instance getName]/A] \
-    -location [list [expr {double($mid_x) / $dbu}] [expr {double($mid_y) / $dbu}]] \
+  if {[over_block $mid_x $mid_y]} {
+    return 0
+  }
+  set name ${prefix}_[incr ::halfway_count($prefix)]
+  set load_pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets -of_objects $load_pin] -load_pins $load_pin \
+    -location [list [expr {double($mid_x) / $::dbu}] [expr {double($mid_y) / $::dbu}]] \
     -buffer_name $name -net_name ${name}_net
+  return 1
+}
+set port_wire_buffers 0
+foreach buffer [get_cells output*] {
+  set input [[sta::sta_to_db_inst $buffer] findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+  set driver [[$input getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  incr port_wire_buffers [buffer_halfway $driver $input port_wire_buffer]
 }
 puts "output port buffers over $port_wire_limit um from their driver: $port_wire_buffers, each given a buffer halfway"
 
@@ -114,18 +120,7 @@ foreach net [[ord::get_db_block] getNets] {
   set driver_master [[$driver getInst] getMaster]
   if {[$driver_master isBlock] || [[[$load getInst] getMaster] isBlock]} continue
   if {[regexp {^(BUF|INV|HB)} [$driver_master getName]]} continue
-  lassign [$load getAvgXY] found x1 y1
-  lassign [$driver getAvgXY] found x2 y2
-  if {abs($x1 - $x2) + abs($y1 - $y2) <= $port_wire_limit * $dbu} continue
-  set mid_x [expr {($x1 + $x2) / 2}]
-  set mid_y [expr {($y1 + $y2) / 2}]
-  if {[over_block $mid_x $mid_y]} continue
-  incr logic_wire_buffers
-  set name logic_wire_buffer_$logic_wire_buffers
-  set load_pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets -of_objects $load_pin] -load_pins $load_pin \
-    -location [list [expr {double($mid_x) / $dbu}] [expr {double($mid_y) / $dbu}]] \
-    -buffer_name $name -net_name ${name}_net
+  incr logic_wire_buffers [buffer_halfway $driver $load logic_wire_buffer]
 }
 puts "two-pin nets from a logic cell over $port_wire_limit um: $logic_wire_buffers, each given a buffer halfway"
 
