@@ -71,20 +71,31 @@ proc path_instances {pattern} {
   return [dict values $found]
 }
 
-# One swap to a faster flavour, SL first, kept only where hold at both corners stays at or above where it stood.
-proc try_faster {instance} {
+# FLAVOUR SWAPS
+# One swap of an instance along a table of flavours, in the table's order; the first swap for which the test
+# (a lambda, applied to the extra arguments) holds is kept, and the others are undone. Returns 1 if one is kept.
+set faster {R {SL L} L {SL} SL {}}
+set slower {SL {R L} L {R} R {}}
+proc try_swap {instance table test args} {
   set old [$instance getMaster]
-  regexp {^(.*_)(L|R|SL)$} [$old getName] -> stem flavour
-  foreach faster [dict get {R {SL L} L {SL} SL {}} $flavour] {
-    set master [$::db findMaster $stem$faster]
+  if {![regexp {^(.*_)(L|R|SL)$} [$old getName] -> stem flavour]} {
+    return 0
+  }
+  foreach other [dict get $table $flavour] {
+    set master [$::db findMaster $stem$other]
     if {$master eq "NULL"} continue
     $instance swapMaster $master
-    if {[worst_hold] >= $::hold_floor} {
+    if {[apply $test {*}$args]} {
       return 1
     }
     $instance swapMaster $old
   }
   return 0
+}
+
+# One swap to a faster flavour, SL first, kept only where hold at both corners stays at or above where it stood.
+proc try_faster {instance} {
+  return [try_swap $instance $::faster {{} {expr {[worst_hold] >= $::hold_floor}}}]
 }
 
 # HOLD CELLS ON SETUP PATHS
@@ -170,25 +181,10 @@ proc hold_slack {end} {
 # One swap along a table of flavours, kept where the endpoint's hold improves, hold at both corners stays at or
 # above where it stood, and setup at SS stays at or above its floor.
 proc try_for_hold {instance end table} {
-  set old [$instance getMaster]
-  if {![regexp {^(.*_)(L|R|SL)$} [$old getName] -> stem flavour]} {
-    return 0
-  }
-  set floor [worst_hold]
-  set slack [hold_slack $end]
-  foreach other [dict get $table $flavour] {
-    set master [$::db findMaster $stem$other]
-    if {$master eq "NULL"} continue
-    $instance swapMaster $master
-    if {[hold_slack $end] > $slack && [worst_hold] >= $floor && [worst_setup] >= $::setup_floor} {
-      return 1
-    }
-    $instance swapMaster $old
-  }
-  return 0
+  return [try_swap $instance $table {{end slack floor} {
+    expr {[hold_slack $end] > $slack && [worst_hold] >= $floor && [worst_setup] >= $::setup_floor}
+  }} $end [hold_slack $end] [worst_hold]]
 }
-set slower {SL {R L} L {R} R {}}
-set faster {R {SL L} L {SL} SL {}}
 # The paths are read in full before any swap, since a swap invalidates the path objects. Ports as endpoints are
 # left out: the hold cells ahead of them were placed by the routing stage's repair, and their paths have no
 # register to slow down here.

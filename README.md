@@ -113,8 +113,6 @@ Open (each in `signoff/pending`, figures of run `top-signoff-6` unless named):
   `tool:` row, with `make check-wells` standing in.
 - No whole top run with `--record`; the top is 49% over its size estimate,
   and the locked planned sizes are twice the requirements' estimates.
-- `flow/top/eco.tcl` holds two near-copies of one swap-and-check step
-  (`try_faster`, `try_for_hold`).
 
 ## Using the repository
 
