@@ -50,3 +50,10 @@ n-well taps and the floorplan pass. The top's scan shift passes (16 chains,
 2,395 shifts; its self-test rejects the crossed chains). The own IR check at
 1.25 times each virus load: FP32-add VDD 2.000%, VSS 2.271% against 2.25%
 (fails), March C- VDD 1.629%, VSS 1.886%. The picture is ``images/top_route_9.png``.
+
+After this run, commits 3defd52 and 342ae9f merged repeated code in the
+routing stage (one procedure for the halfway buffers) and in the ECO (one
+swap-and-check procedure). On this run's databases they give the same
+result: 181 and 104 halfway buffers on the shift-hold database, as the
+earlier loops did, and the same 20 swaps with setup +13.3 ps and hold +5.4 ps
+on the detailed route. A rebuild at HEAD reruns those stages.

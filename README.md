@@ -39,22 +39,22 @@ unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, partition | 1.25 ns, slack >= 0 | +7.7 ps (sign-off, all modes) | `make-signoff-1` |
-| Hold at SS and FF, partition | >= 0 | +5.3 ps at FF, +30.8 ps at SS (sign-off) | `make-signoff-1` |
+| Core clock, setup at SS, partition | 1.25 ns, slack >= 0 | +5.0 ps (sign-off, all modes) | `make-signoff-2` |
+| Hold at SS and FF, partition | >= 0 | +5.8 ps (sign-off, all modes and corners) | `make-signoff-2` |
 | Core clock, top | 1.25 ns | sign-off: setup +13.3 ps at SS, hold +5.4 ps at FF, every mode | `top-signoff-6` |
 | Throughput, FP32-add power virus | >= 8 lane-atomics a cycle | 8.000 | bench `workload` |
 | Throughput, alternating FP32 and integer add | >= 8 | 8.000 | bench `stride` |
 | Return latency, no bank conflict | <= 14 cycles | 11 (compare-and-swap from its first beat), 10 one-beat | bench `latency` |
 | 16 non-returning lanes on one word | ceil(16/N) passes | 8 passes at N = 2 | bench `same_word` |
-| Partition size | about 27,000 cells | 25,855 synthesized, 29,836 placed and routed | `make-signoff-1` |
+| Partition size | about 27,000 cells | 25,855 synthesized, 29,843 placed and routed | `make-signoff-2` |
 | Top size | about 16,000 cells of its own | 23,913 synthesized, 51,666 routed (open: `top_size`) | `top-signoff-6` |
 | Whole design | about 232,000 cells as placed | 290,410 (top and eight partitions) | `make check-slvt`, `top-signoff-6` |
 | SLVT share | <= 25% of cells | partition 2.03%, top 7.17%, whole design 2.95% | `make check-slvt`, as above |
 | Partition utilization | 54% | 54.2% at the floorplan, 57.8% routed | `make-signoff-1` |
 | Top channels | <= 12 um | 11.664 um; the check passes on the placement of run `top-signoff-4` | `make check-top-floorplan` in the CI dry run at c916dae, and on `top-signoff-4`; the floorplan script is unchanged since |
-| Port budgets, modes | req 0.5 ns, ret 0.625 ns, APB 4.0 ns, scan 5.0 ns; func, shift, mbist | partition: met in all modes in sign-off | `make-signoff-1` |
+| Port budgets, modes | req 0.5 ns, ret 0.625 ns, APB 4.0 ns, scan 5.0 ns; func, shift, mbist | partition: met in all modes in sign-off; top: slack passes in all modes | partition `make-signoff-2`, top `top-signoff-6` |
 | Clock skew, insertion | <= 100 ps; <= 595 ps from the corner pin | partition 41.1 ps, 202.7 ps (`make-signoff-1`); flat over both levels from the clk pin, extracted: skew 174.9 ps (SS) and 183.8 ps (FF), insertion 741.6 ps at SS (open: `top_skew`) | `make check-flat-timing` on `top-signoff-6` |
-| Static IR drop, partition | 0.6% at the workload (sign-off); 0.75% at 1.25 x the worse virus load (own check) | 0.341% (sign-off); 0.426% (own check, FP32-add load, VSS) | `make-signoff-1` |
+| Static IR drop, partition | 0.6% at the workload (sign-off); 0.75% at 1.25 x the worse virus load (own check) | sign-off passes; 0.424% (own check, FP32-add load, VSS) | `make-signoff-2` |
 | Static IR drop, top | 1.8% (sign-off); 2.25% at 1.25 x (own check) | sign-off: passes on both rails; own check at 1.25 x the FP32-add load: VDD 2.000%, VSS 2.271% (open: `top_ir`); March C- VDD 1.629%, VSS 1.886% | `top-signoff-6` |
 | Routing DRC | 0 markers, decks clean | partition 0, drc and lvs pass (`make-signoff-2`); top: 0 router markers, routing and drc pass (337 of 1,682 windows), lvs no shorts or opens, `wells` item open on tapped n-wells inside `u_partition_7` (`tool:` row), own n-well check passes | `top-signoff-6` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 86.7% and 75.0% | `make-signoff-1` |
