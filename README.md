@@ -51,7 +51,7 @@ unless a row names another run.
 | Whole design | about 232,000 cells as placed | 290,410 (top and eight partitions) | `make check-slvt`, `top-signoff-6` |
 | SLVT share | <= 25% of cells | partition 2.03%, top 7.17%, whole design 2.95% | `make check-slvt`, as above |
 | Partition utilization | 54% | 54.2% at the floorplan, 57.8% routed | `make-signoff-1` |
-| Top channels | <= 12 um | 11.664 um; the check passes on the placement of run `top-signoff-4` | `make check-top-floorplan` in the CI dry run at c916dae, and on `top-signoff-4`; the floorplan script is unchanged since |
+| Top channels | <= 12 um | 11.664 um (`top-signoff-4`); the check passes on the placement of run `top-signoff-6` and in the CI dry run at dffb822 | `make check-top-floorplan` |
 | Port budgets, modes | req 0.5 ns, ret 0.625 ns, APB 4.0 ns, scan 5.0 ns; func, shift, mbist | partition: met in all modes in sign-off; top: slack passes in all modes | partition `make-signoff-2`, top `top-signoff-6` |
 | Clock skew, insertion | <= 100 ps; <= 595 ps from the corner pin | partition 41.1 ps, 202.7 ps (`make-signoff-1`); flat over both levels from the clk pin, extracted: skew 174.9 ps (SS) and 183.8 ps (FF), insertion 741.6 ps at SS (open: `top_skew`) | `make check-flat-timing` on `top-signoff-6` |
 | Static IR drop, partition | 0.6% at the workload (sign-off); 0.75% at 1.25 x the worse virus load (own check) | sign-off passes; 0.424% (own check, FP32-add load, VSS) | `make-signoff-2` |
