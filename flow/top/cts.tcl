@@ -182,13 +182,9 @@ if {[llength $port_sinks] < 100} {
   error "only [llength $port_sinks] ungated port registers found"
 }
 
-# REGISTER ROOTS
-# The core clock mux drives the first trunk buffer alone, and the ungated registers hang on roots of their own
-# at the centre, the port registers on one and the rest on the other.
-set register_root [clock_buffer $block $trunk_buffer clock_registers $trunk_tap $centre_x $centre_y]
-foreach iterm $other_sinks {
-  $iterm connect $register_root
-}
+# PORT REGISTER ROOT
+# The core clock mux drives the first trunk buffer alone, and the port registers hang on a root of their own at
+# the centre. The other ungated registers hang on the partition tree's half buffers below.
 set port_root [clock_buffer $block $trunk_buffer clock_port_registers $trunk_tap $centre_x $centre_y]
 foreach iterm $port_sinks {
   $iterm connect $port_root
@@ -199,24 +195,62 @@ foreach iterm $port_sinks {
 # and east halves, each half's buffer its two columns, and each column's buffer the south and north partition
 # pins, which face each other across the spine. The root drives the halves without repeaters, which cost about
 # 30 ps at the partition pins (runs/top_cts_4.rst, trial A).
+# Each partition clock pin has a BUFx16f of its own beside it. On the layout of run top-signoff-6 the routing
+# stage gave each pin a BUFx4 for its slew over 50 ps at the end of the column's wire, 45.4 ps at SS on the
+# extracted route; the larger buffer is quicker, and with it the column's wire drives no clock pin, so it is a
+# trunk net that the routing stage keeps on M6 and M7.
 set partition_root [clock_buffer $block $trunk_buffer clock_partitions $trunk_tap $centre_x $centre_y]
 set columns [lsort -integer -unique $pin_xs]
 if {[llength $columns] != 4} {
   error "expected four partition columns, found [llength $columns]"
 }
+set half_nets [dict create]
 foreach half {west east} half_columns [list [lrange $columns 0 1] [lrange $columns 2 3]] {
   set half_x [expr {([lindex $half_columns 0] + [lindex $half_columns 1]) / 2.0}]
   set half_net [clock_buffer $block $trunk_buffer clock_partitions_$half $partition_root $half_x $centre_y]
+  dict set half_nets $half $half_net
   foreach column_x $half_columns {
     set column [lsearch $columns $column_x]
     set column_net [clock_buffer $block BUFx16f_ASAP7_75t_L clock_partitions_column_$column $half_net \
       $column_x $centre_y]
-    foreach name $partitions pin_x $pin_xs {
+    foreach name $partitions pin_x $pin_xs pin_y $pin_ys {
       if {$pin_x == $column_x} {
-        [[$block findInst $name] findITerm clk] connect $column_net
+        set pin_net [clock_buffer $block BUFx16f_ASAP7_75t_L clock_partitions_pin_[regsub {^u_partition_} $name {}] \
+          $column_net $pin_x $pin_y]
+        [[$block findInst $name] findITerm clk] connect $pin_net
       }
     }
   }
+}
+
+# REGISTER REGIONS
+# The other ungated registers sit along the whole spine. On one register tree from the die's centre (run
+# top-signoff-6) their clock passed nine buffers after the root, three of them repeaters on single wires, and
+# arrived from 566.6 to 741.6 ps at SS, flat and extracted, while the partitions' registers arrived at 630.9 to
+# 700.1 ps. Each column of the partition tree therefore gets a register root of its own beside the column
+# buffer, driven by the half's buffer, and the registers nearest that column in x hang on it, so that each tree
+# spans a quarter of the spine.
+set region_sinks [dict create]
+foreach iterm $other_sinks {
+  lassign [$iterm getAvgXY] found x y
+  set nearest 0
+  foreach column_x $columns {
+    if {abs($column_x - $x) < abs([lindex $columns $nearest] - $x)} {
+      set nearest [lsearch $columns $column_x]
+    }
+  }
+  dict lappend region_sinks $nearest $iterm
+}
+set register_roots {}
+foreach column [lsort -integer [dict keys $region_sinks]] {
+  set half [expr {$column < 2 ? "west" : "east"}]
+  set root [clock_buffer $block $trunk_buffer clock_registers_$column [dict get $half_nets $half] \
+    [lindex $columns $column] $centre_y]
+  foreach iterm [dict get $region_sinks $column] {
+    $iterm connect $root
+  }
+  lappend register_roots $root
+  puts "register region $column: [llength [dict get $region_sinks $column]] ungated registers"
 }
 
 # Tree buffers are legalized ahead of the register tree, so that its roots sit where they stay.
@@ -230,7 +264,7 @@ foreach instance [$block getInsts] {
 # REGISTER TREE
 # With a list of nets the trunk and the partition tree are not buffered again. Nets behind the clock gates get a
 # tree only if named, so every gate's output is listed with the register root and the APB clock.
-set tree_nets [list [$register_root getName] [$port_root getName] [$apb_clock getName]]
+set tree_nets [list {*}[lmap root $register_roots {$root getName}] [$port_root getName] [$apb_clock getName]]
 foreach gate $gates {
   lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
 }
@@ -293,8 +327,10 @@ proc tree_sinks {net} {
   return $found
 }
 
-set groups [dict create registers [list clock_registers/A [tree_sinks $register_root] 0.0] \
-  port_registers [list clock_port_registers/A [tree_sinks $port_root] 0.0]]
+set groups [dict create port_registers [list clock_port_registers/A [tree_sinks $port_root] 0.0]]
+foreach root $register_roots {
+  dict set groups [$root getName] [list [$root getName]/A [tree_sinks $root] 0.0]
+}
 foreach gate $gates {
   set name [$gate getName]
   dict set groups $name [list $name/CLK [tree_sinks [[$gate findITerm GCLK] getNet]] 0.0]
@@ -315,6 +351,10 @@ proc group_arrival {group} {
 # 20 ps, the later ones use each group's own measured delay per buffer and round to the nearest count, so a group
 # ends within half a buffer of the target.
 set delay_step 20.0              ;# ps, first guess
+# The routing stage keeps the clock nets that drive no clock pin (trunk, partition tree, the trees' upper levels)
+# on M6 and M7, and those carry most of the clock's wire, so the balance and every later estimate here take the
+# clock's wires as M6. The tree builder above kept M5, which gives it more buffers and shorter leaves.
+set_wire_rc -clock -layer M6
 estimate_parasitics -placement
 set arrivals [dict map {name group} $groups {group_arrival $group}]
 set target [tcl::mathfunc::max {*}[dict values $arrivals]]
@@ -426,6 +466,25 @@ foreach pin [get_pins -of_objects [get_cells *] -filter "is_register_clock == 1"
   }
 }
 puts $report [format "\nWorst clock pin slew %.1f ps at %s" $worst_slew $worst_pin]
+
+# Late arrival of clk at the top's own register clock pins (the property takes the later corner, the slow one),
+# and at the partitions' registers as their clock pin's arrival plus the slow view's late mean and maximum.
+set late {}
+foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+  if {[string match u_partition_* [get_full_name $pin]]} continue
+  lappend late [get_property $pin arrival_max_rise]
+}
+set file [open $::env(TOP_ABSTRACT_DIR)/atu_partition_slow_latency.txt]
+set text [read $file]
+close $file
+if {![regexp {late_mean_ps ([0-9.]+)} $text -> view_mean] || ![regexp {late_max_ps ([0-9.]+)} $text -> view_max]} {
+  error "no late latency in the slow view"
+}
+set pins [lmap instance $partitions {get_property [get_pins $instance/clk] arrival_max_rise}]
+puts $report [format "Late arrival, top registers: min %.1f mean %.1f max %.1f ps (%d pins); partition registers: mean %.1f max %.1f ps" \
+  [tcl::mathfunc::min {*}$late] [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] [tcl::mathfunc::max {*}$late] \
+  [llength $late] [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $view_mean}] \
+  [expr {[tcl::mathfunc::max {*}$pins] + $view_max}]]
 close $report
 foreach corner $corners {
   tee -append -file $reports/cts_timing.txt [list report_clock_skew -setup -scenes $corner]

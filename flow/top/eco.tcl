@@ -235,6 +235,110 @@ puts "hold: $clock_swaps clock buffers of capture leaves swapped to a faster fla
 puts [format "hold: %d cells on hold paths under %.1f ps tried, %d swapped (%d clock buffers), worst hold %.1f ps to %.1f ps" \
   [dict size $hold_tried] $hold_margin $hold_repair_swaps $clock_swaps $hold_before [worst_hold]]
 
+# PORT REGISTER CLOCKS
+# Sign-off holds each register on the request and return ports within 62.5 ps of the mean clock arrival of the
+# top's registers at each corner. On the layout of run top-signoff-6 it read 5 of 2,314 over at FF, all late, up
+# to 69.3 ps (u_return/ret_data[352], 441.0 ps against a mean of 371.7 ps), on leaves that the clock tree stage
+# had split off. A port register further than port_skew_target from the mean of the top's registers (the
+# partitions and the SRAMs aside) at either corner gets the buffer that drives its clock pin in a faster flavour
+# if it is late and in a slower one if it is early. A swap is kept where that register's worst distance from the
+# mean shrinks, no other port register on the buffer ends further off than both the target and its own distance
+# before, hold at both corners stays at or above where it stood, and setup at SS stays at or above its floor.
+set port_skew_target 55.0
+# A register's clock latency as the budgets take it: midway between the early and the late arrival of the rising
+# edge at its clock pin.
+proc clock_latency {corner pin} {
+  sta::redirect_string_begin
+  report_arrival -scene $corner $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\(clk \^\) r ([0-9.-]+):([0-9.-]+)} $text -> early late]} {
+    error "no rising clk arrival at [get_full_name $pin] in the $corner corner:\n$text"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+# The mean over the top's registers at each corner, as the SDC's port budgets take it (macros aside).
+set mean_arrival [dict create]
+foreach corner $corners {
+  dict set mean_arrival $corner [mean_clock_arrival clk $corner]
+}
+set top_clock_pins {}
+foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+  if {[string match u_partition_* [get_full_name $pin]]} continue
+  if {[string match fakeram* [get_property [$pin instance] ref_name]]} continue
+  lappend top_clock_pins $pin
+}
+set port_cells [dict create]
+foreach cell [concat \
+    [get_fanout -from [get_ports {req_* rst_n} -filter "direction == input"] -endpoints_only -only_cells] \
+    [get_fanin -to [get_ports {req_ready ret_*}] -startpoints_only -only_cells]] {
+  dict set port_cells [get_full_name $cell] 1
+}
+# The signed distance from the mean at the corner where it is largest, for one clock pin.
+proc port_skew {pin} {
+  set worst 0.0
+  foreach corner $::corners {
+    set skew [expr {[clock_latency $corner $pin] - [dict get $::mean_arrival $corner]}]
+    if {abs($skew) > abs($worst)} {
+      set worst $skew
+    }
+  }
+  return $worst
+}
+set port_pins [dict create]
+foreach pin $top_clock_pins {
+  if {[dict exists $port_cells [get_full_name [$pin instance]]]} {
+    dict set port_pins [get_full_name $pin] [port_skew $pin]
+  }
+}
+set port_skew_before [tcl::mathfunc::max {*}[lmap skew [dict values $port_pins] {expr {abs($skew)}}]]
+set port_skew_swaps 0
+set port_skew_tried [dict create]
+dict for {name skew} $port_pins {
+  if {abs($skew) <= $port_skew_target} continue
+  set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set buffer [$driver getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]] || [dict exists $port_skew_tried [$buffer getName]]} continue
+  dict set port_skew_tried [$buffer getName] 1
+  set neighbours [dict create]
+  foreach iterm [$net getITerms] {
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[dict exists $port_pins $pin_name]} {
+      dict set neighbours $pin_name [expr {max($port_skew_target, abs([dict get $port_pins $pin_name]))}]
+    }
+  }
+  set kept [try_swap $buffer [expr {$skew > 0 ? $::faster : $::slower}] {{name skew neighbours floor} {
+    if {abs([port_skew [get_pins $name]]) >= abs($skew)} {
+      return 0
+    }
+    dict for {other bound} $neighbours {
+      if {abs([port_skew [get_pins $other]]) > $bound} {
+        return 0
+      }
+    }
+    expr {[worst_hold] >= $floor && [worst_setup] >= $::setup_floor}
+  }} $name $skew $neighbours [worst_hold]]
+  puts [format "port register %s %+.1f ps from the mean: %s %s, now %+.1f ps" $name $skew [$buffer getName] \
+    [expr {$kept ? "swapped to [[$buffer getMaster] getName]" : "left as [[$buffer getMaster] getName]"}] \
+    [port_skew [get_pins $name]]]
+  if {$kept} {
+    incr port_skew_swaps
+    foreach other [dict keys $neighbours] {
+      dict set port_pins $other [port_skew [get_pins $other]]
+    }
+  }
+}
+set port_skew_after [tcl::mathfunc::max {*}[lmap skew [dict values $port_pins] {expr {abs($skew)}}]]
+set port_skew_over [llength [lmap skew [dict values $port_pins] {
+  if {abs($skew) <= 62.5} continue
+  set skew
+}]]
+puts [format "port registers: %d, mean arrival %s ps, worst distance from the mean %.1f ps before and %.1f ps\
+  after %d clock buffer swaps, %d over 62.5 ps" [dict size $port_pins] \
+  [join [dict values [dict map {corner mean} $mean_arrival {format %.1f $mean}]] " and "] \
+  $port_skew_before $port_skew_after $port_skew_swaps $port_skew_over]
+
 # Every change must be a swap between flavours of one cell with the same outline and pins, or the stage stops.
 proc pin_shapes {master} {
   set shapes {}
@@ -273,7 +377,8 @@ if {[llength [$block getInsts]] != [dict size $before]} {
 puts $report "\n$swapped threshold-voltage swaps ($flavours): $hold_swaps hold cells and $logic_swaps other cells\
   on setup paths, $slew_swaps drivers of pins over the slew limit ($slew_before pins before, $slew_after after),\
   $hold_repair_swaps on hold paths ($clock_swaps of them capture clock buffers to a faster flavour, the rest\
-  cells on the paths to a slower one)"
+  cells on the paths to a slower one), $port_skew_swaps clock buffers of port registers (worst distance from the\
+  mean arrival [format %.1f $port_skew_before] ps before, [format %.1f $port_skew_after] ps after)"
 
 set lost [lmap net $wired {
   if {[$net getWire] ne "NULL"} continue

@@ -30,6 +30,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # GLOBAL ROUTE
 # Signals stop at M7 and the grid takes M8 and M9. The partitions are routed to M6, so the top crosses them on M7.
 source flow/top/layers.tcl
+# The global router gives the clock layer range only to clock nets that drive no clock pin: the trunk, the
+# partition tree and the upper levels of the register trees. Leaf nets take the signal layers. On the layout of
+# run top-signoff-6, with the range M4-M7, every such net lay on M4 and M5, the lowest layers it allowed (89.7 of
+# the trunk's 91.7 um between two of its buffers on M4, with 2.57 kOhm), and the trunk's wire took 31.7 ps of
+# the 92 um at SS. M6 and M7 are the lowest-resistance routing layers (11.9 and 12.5 against 20.3 and 19.3
+# Ohm/um in the platform's table), so those nets keep to them.
+set_routing_layers -signal M2-M7 -clock M6-M7
 # Detailed routing starts only from a global route without overflow: global_route stops the stage when overflow
 # remains after its extra iterations. 20 of them at most (about a minute each here); the packed placement needed 4.
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose -congestion_iterations 20
@@ -71,19 +78,30 @@ proc over_block {x y} {
 }
 set port_wire_limit 100.0
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-# A BUFx4f halfway between a driver and one load pin, both iterms, if they stand over port_wire_limit apart and
-# the halfway point is clear of the partitions; returns 1 if one was inserted. Buffers of a prefix are numbered.
-proc buffer_halfway {driver load prefix} {
+# A BUFx4f between a driver and one load pin, both iterms, if they stand over limit (default port_wire_limit) um
+# apart: halfway, or at a corner of the wire's L where the halfway point lies over a partition; returns 1 if one
+# was inserted. Buffers of a prefix are numbered.
+proc buffer_halfway {driver load prefix {limit {}}} {
+  if {$limit eq ""} {
+    set limit $::port_wire_limit
+  }
   lassign [$load getAvgXY] found x1 y1
   lassign [$driver getAvgXY] found x2 y2
-  if {abs($x1 - $x2) + abs($y1 - $y2) <= $::port_wire_limit * $::dbu} {
+  if {abs($x1 - $x2) + abs($y1 - $y2) <= $limit * $::dbu} {
     return 0
   }
-  set mid_x [expr {($x1 + $x2) / 2}]
-  set mid_y [expr {($y1 + $y2) / 2}]
-  if {[over_block $mid_x $mid_y]} {
+  # The halfway point, or failing that either corner of the wire's L, whichever stands clear of the partitions.
+  set point {}
+  foreach {x y} [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] $x1 $y2 $x2 $y1] {
+    if {![over_block $x $y]} {
+      set point [list $x $y]
+      break
+    }
+  }
+  if {![llength $point]} {
     return 0
   }
+  lassign $point mid_x mid_y
   set name ${prefix}_[incr ::halfway_count($prefix)]
   set load_pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
   insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets -of_objects $load_pin] -load_pins $load_pin \
@@ -108,7 +126,13 @@ puts "output port buffers over $port_wire_limit um from their driver: $port_wire
 # register over 100 um, and no other logic cell drove a two-pin net that far; buffers and inverters are sized
 # by repair_design. Each two-pin net whose driver is a logic cell and whose load stands over port_wire_limit
 # away gets a buffer halfway, as the port wires above do.
+# Buffers and inverters are sized by repair_design, but on the layout of run top-signoff-6 sign-off read 383.5 ps
+# of slew against 320 ps at SS at u_core_clock_mux/wire43021/A, a BUFx16f that a BUFx16f drove over 193 um of
+# the scan_mode net, whose halfway point lies over u_partition_2; the estimate here had passed it. Two-pin nets
+# from a buffer or an inverter get a buffer too beyond buffer_wire_limit.
+set buffer_wire_limit 150.0
 set logic_wire_buffers 0
+set buffer_wire_buffers 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
   set iterms [$net getITerms]
@@ -119,10 +143,16 @@ foreach net [[ord::get_db_block] getNets] {
   if {$load eq "" || [$load isOutputSignal]} continue
   set driver_master [[$driver getInst] getMaster]
   if {[$driver_master isBlock] || [[[$load getInst] getMaster] isBlock]} continue
-  if {[regexp {^(BUF|INV|HB)} [$driver_master getName]]} continue
-  incr logic_wire_buffers [buffer_halfway $driver $load logic_wire_buffer]
+  set driver_name [$driver_master getName]
+  if {[string match HB* $driver_name]} continue
+  if {[regexp {^(BUF|INV)} $driver_name]} {
+    incr buffer_wire_buffers [buffer_halfway $driver $load buffer_wire_buffer $buffer_wire_limit]
+  } else {
+    incr logic_wire_buffers [buffer_halfway $driver $load logic_wire_buffer]
+  }
 }
 puts "two-pin nets from a logic cell over $port_wire_limit um: $logic_wire_buffers, each given a buffer halfway"
+puts "two-pin nets from a buffer or inverter over $buffer_wire_limit um: $buffer_wire_buffers, each given a buffer"
 
 repair_timing -setup -setup_margin 55 -repair_tns 100
 unset_dont_use [get_lib_cells */$hold_cells]
