@@ -217,6 +217,19 @@ placement, the routability estimate's global route). Area is the die.
      - 0 router markers; top drc: M4.AUX.3 and M4.W.5 at the copied west-end
        via stacks
      - 578.88 x 289.44 = 167,551
+   * - ``top-signoff-6``
+     - atu rebuilt from synthesis in a second folder: reset synchronizer on
+       the port tree, halfway buffers on long logic wires, complete west-end
+       stacks
+     - 23c9d71
+     - GDS; whole sign-off run (open on clocks, electrical, lvs, record;
+       routing, ir and drc failed only on stale pending rows)
+     - +13.3 (sign-off)
+     - 0
+     - +5.4 (FF, sign-off)
+     - 0
+     - 0 router markers; drc finds nothing beyond a stock block's
+     - 578.88 x 289.44 = 167,551
 
 Records:
 
@@ -265,5 +278,8 @@ Records:
   ``make signoff``, with the partition's views tabled over input slew: the
   partition signed off again, the top's sixth whole sign-off run, and every
   own check
+- ``top_signoff_6.rst``: the top rebuilt with the reset synchronizer on the
+  port tree, halfway buffers on long logic wires and complete west-end
+  stacks; its seventh whole sign-off run and the own checks on its layout
 
 Short report excerpts of the newest runs are in ``excerpts/``.
