@@ -285,48 +285,80 @@ proc port_skew {pin} {
   return $worst
 }
 set port_pins [dict create]
+set port_sta [dict create]
 foreach pin $top_clock_pins {
   if {[dict exists $port_cells [get_full_name [$pin instance]]]} {
-    dict set port_pins [get_full_name $pin] [port_skew $pin]
+    # Keyed by the database's instance and pin names, which the clock tree's nets give below.
+    set iterm [sta::sta_to_db_pin $pin]
+    set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    dict set port_pins $key [port_skew $pin]
+    dict set port_sta $key $pin
   }
 }
 set port_skew_before [tcl::mathfunc::max {*}[lmap skew [dict values $port_pins] {expr {abs($skew)}}]]
-set port_skew_swaps 0
-set port_skew_tried [dict create]
-dict for {name skew} $port_pins {
-  if {abs($skew) <= $port_skew_target} continue
-  set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set buffer [$driver getInst]
-  if {![string match BUF* [[$buffer getMaster] getName]] || [dict exists $port_skew_tried [$buffer getName]]} continue
-  dict set port_skew_tried [$buffer getName] 1
-  set neighbours [dict create]
+# The port registers' clock pins below a clock buffer, through the buffers under it.
+proc port_pins_below {buffer} {
+  set found {}
+  set net [[$buffer getFirstOutput] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
   foreach iterm [$net getITerms] {
-    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    if {[dict exists $port_pins $pin_name]} {
-      dict set neighbours $pin_name [expr {max($port_skew_target, abs([dict get $port_pins $pin_name]))}]
+    if {[$iterm isOutputSignal]} continue
+    set instance [$iterm getInst]
+    if {[string match BUF* [[$instance getMaster] getName]]} {
+      lappend found {*}[port_pins_below $instance]
+    } else {
+      set pin_name "[$instance getName]/[[$iterm getMTerm] getName]"
+      if {[dict exists $::port_pins $pin_name]} {
+        lappend found $pin_name
+      }
     }
   }
+  return $found
+}
+# One swap of a clock buffer for the port register name, skew ps from the mean; returns 1 if it is kept.
+proc try_port_clock {buffer name skew} {
+  set neighbours [dict create]
+  foreach other [port_pins_below $buffer] {
+    dict set neighbours $other [expr {max($::port_skew_target, abs([dict get $::port_pins $other]))}]
+  }
   set kept [try_swap $buffer [expr {$skew > 0 ? $::faster : $::slower}] {{name skew neighbours floor} {
-    if {abs([port_skew [get_pins $name]]) >= abs($skew)} {
+    if {abs([port_skew [dict get $::port_sta $name]]) >= abs($skew)} {
       return 0
     }
     dict for {other bound} $neighbours {
-      if {abs([port_skew [get_pins $other]]) > $bound} {
+      if {abs([port_skew [dict get $::port_sta $other]]) > $bound} {
         return 0
       }
     }
     expr {[worst_hold] >= $floor && [worst_setup] >= $::setup_floor}
   }} $name $skew $neighbours [worst_hold]]
+  if {$kept} {
+    foreach other [dict keys $neighbours] {
+      dict set ::port_pins $other [port_skew [dict get $::port_sta $other]]
+    }
+  }
   puts [format "port register %s %+.1f ps from the mean: %s %s, now %+.1f ps" $name $skew [$buffer getName] \
     [expr {$kept ? "swapped to [[$buffer getMaster] getName]" : "left as [[$buffer getMaster] getName]"}] \
-    [port_skew [get_pins $name]]]
-  if {$kept} {
-    incr port_skew_swaps
-    foreach other [dict keys $neighbours] {
-      dict set port_pins $other [port_skew [get_pins $other]]
+    [dict get $::port_pins $name]]
+  return $kept
+}
+# From the buffer at the clock pin up three levels, until the register is within the target.
+set port_skew_swaps 0
+set port_skew_tried [dict create]
+foreach name [dict keys $port_pins] {
+  set input [sta::sta_to_db_pin [dict get $port_sta $name]]
+  for {set level 1} {$level <= 3 && abs([dict get $port_pins $name]) > $port_skew_target} {incr level} {
+    set net [$input getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} break
+    set buffer [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} break
+    if {![dict exists $port_skew_tried [$buffer getName]]} {
+      dict set port_skew_tried [$buffer getName] 1
+      incr port_skew_swaps [try_port_clock $buffer $name [dict get $port_pins $name]]
     }
+    set input [$buffer findITerm A]
   }
 }
 set port_skew_after [tcl::mathfunc::max {*}[lmap skew [dict values $port_pins] {expr {abs($skew)}}]]
