@@ -230,6 +230,19 @@ placement, the routability estimate's global route). Area is the die.
      - 0
      - 0 router markers; drc finds nothing beyond a stock block's
      - 578.88 x 289.44 = 167,551
+   * - ``top-signoff-7``
+     - atu from the clock tree stage in the folder of ``top-signoff-6``:
+       register trees by column, partition pin buffers, trunk nets on M6 and
+       M7, port register ECO
+     - bf9df39
+     - GDS; whole sign-off run (open on lvs and record; clocks and
+       electrical failed only on stale pending rows)
+     - +12.3 (sign-off)
+     - 0
+     - +15.6 (FF, sign-off)
+     - 0
+     - 0 router markers; drc passes
+     - 578.88 x 289.44 = 167,551
 
 Records:
 
@@ -281,5 +294,8 @@ Records:
 - ``top_signoff_6.rst``: the top rebuilt with the reset synchronizer on the
   port tree, halfway buffers on long logic wires and complete west-end
   stacks; its seventh whole sign-off run and the own checks on its layout
+- ``top_signoff_7.rst``: the top's clock rebuilt by partition column with its
+  trunk on M6 and M7, the pclk pin moved, the port register ECO; its eighth
+  whole sign-off run and the own checks on its layout
 
 Short report excerpts of the newest runs are in ``excerpts/``.

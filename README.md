@@ -10,53 +10,58 @@ project's own OpenROAD Tcl stages.
 
 ![Routed top level](doc/images/atu_route.png)
 
-The top level of run `top-signoff-6` (scripts of commit 23c9d71): eight
+The top level of run `top-signoff-7` (scripts of commit bf9df39): eight
 partitions in two rows around the spine of top logic, request and return pins
 on the west edge, APB and scan pins at the south edge of the middle channel,
 clock at the southwest corner. The detailed router ended with 0 markers.
 
 ## Targets and results
 
-The design is **not signed off**. Figures come from runs at commit 23c9d71
+The design is **not signed off**. Top figures come from run `top-signoff-7`
+(scripts of commit bf9df39) and partition figures from run `make-signoff-2`
 unless a row names another run.
 
 - Partition: SIGNOFF PASS again after a rebuild from an empty folder in run
   `make-signoff-2` (`runs/make_signoff_2.rst`), in which one `make signoff`
   ran end to end (2 h 55 min); its views now table each setup and hold check
   over the input slew.
-- Top, run `top-signoff-6` (`runs/top_signoff_6.rst`): slack passes in every
-  mode at both corners (setup +13.3 ps, hold +5.4 ps); routing, ir and drc
-  pass (their pending rows are gone); open are clocks (port skew 69.3 ps at
-  FF on 5 of 2,314 port registers, limit 62.5 ps), electrical (1 pin at
-  383.5 ps), the lvs `wells` item (`tool:` row, `make check-wells` stands in)
-  and the record.
-- Own checks: flat timing meets setup and hold everywhere and fails on
-  insertion (741.6 ps against 595 ps) and skew (174.9 ps against 100 ps);
-  own IR at 1.25 times the FP32-add load VSS 2.271% against 2.25%; the top's
-  scan shift through 16 chains passes; the top is 49% over its size estimate. Every miss is in
-  `signoff/pending`. Table rows below that name older runs were not measured
-  again.
+- Top, run `top-signoff-7` (`runs/top_signoff_7.rst`): register trees by
+  partition column, a buffer at each partition clock pin and the trunk nets on
+  M6 and M7. Slack passes in every mode at both corners (setup +12.3 ps, hold
+  +15.6 ps at FF), and clocks (worst port register 55.1 ps from the mean at
+  FF, limit 62.5 ps) and electrical now pass, so their pending rows are gone.
+  Open are the lvs `wells` item (`tool:` row, `make check-wells` stands in)
+  and the record. drc passes (337 of 1,682 windows). The whole run read
+  `SIGNOFF FAIL atu: 26 passed; failed: clocks, electrical; open: lvs,
+  record`, the two failures only on their stale pending rows.
+- Own checks: flat timing meets setup and hold everywhere and fails on its
+  clock line: insertion 647.2 ps at SS against 595 ps (741.6 ps in run
+  `top-signoff-6`), skew 90.0 ps at SS (meets 100 ps) and 127.2 ps at FF
+  (fails); own IR at 1.25 times the FP32-add load VSS 2.271% against
+  2.25%; the top's scan shift through 16 chains passes; the top is 49% over its size estimate. Every
+  miss is in `signoff/pending`. Table rows below that name older runs were
+  not measured again.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS, partition | 1.25 ns, slack >= 0 | +5.0 ps (sign-off, all modes) | `make-signoff-2` |
 | Hold at SS and FF, partition | >= 0 | +5.8 ps (sign-off, all modes and corners) | `make-signoff-2` |
-| Core clock, top | 1.25 ns | sign-off: setup +13.3 ps at SS, hold +5.4 ps at FF, every mode | `top-signoff-6` |
+| Core clock, top | 1.25 ns | sign-off: setup +12.3 ps at SS, hold +15.6 ps at FF, every mode | `top-signoff-7` |
 | Throughput, FP32-add power virus | >= 8 lane-atomics a cycle | 8.000 | bench `workload` |
 | Throughput, alternating FP32 and integer add | >= 8 | 8.000 | bench `stride` |
 | Return latency, no bank conflict | <= 14 cycles | 11 (compare-and-swap from its first beat), 10 one-beat | bench `latency` |
 | 16 non-returning lanes on one word | ceil(16/N) passes | 8 passes at N = 2 | bench `same_word` |
 | Partition size | about 27,000 cells | 25,855 synthesized, 29,843 placed and routed | `make-signoff-2` |
-| Top size | about 16,000 cells of its own | 23,913 synthesized, 51,666 routed (open: `top_size`) | `top-signoff-6` |
-| Whole design | about 232,000 cells as placed | 290,410 (top and eight partitions) | `make check-slvt`, `top-signoff-6` |
-| SLVT share | <= 25% of cells | partition 2.03%, top 7.17%, whole design 2.95% | `make check-slvt`, as above |
+| Top size | about 16,000 cells of its own | 23,913 synthesized, 50,545 routed (open: `top_size`) | `top-signoff-7` |
+| Whole design | about 232,000 cells as placed | 289,289 (top and eight partitions) | `make check-slvt`, `top-signoff-7` |
+| SLVT share | <= 25% of cells | partition 2.03%, top 7.35%, whole design 2.96% | `make check-slvt`, as above |
 | Partition utilization | 54% | 54.2% at the floorplan, 57.8% routed | `make-signoff-1` |
-| Top channels | <= 12 um | 11.664 um (`top-signoff-4`); the check passes on the placement of run `top-signoff-6` and in the CI dry run at dffb822 | `make check-top-floorplan` |
-| Port budgets, modes | req 0.5 ns, ret 0.625 ns, APB 4.0 ns, scan 5.0 ns; func, shift, mbist | partition: met in all modes in sign-off; top: slack passes in all modes | partition `make-signoff-2`, top `top-signoff-6` |
-| Clock skew, insertion | <= 100 ps; <= 595 ps from the corner pin | partition 41.1 ps, 202.7 ps (`make-signoff-1`); flat over both levels from the clk pin, extracted: skew 174.9 ps (SS) and 183.8 ps (FF), insertion 741.6 ps at SS (open: `top_skew`) | `make check-flat-timing` on `top-signoff-6` |
+| Top channels | <= 12 um | 11.664 um (`top-signoff-4`); the check passes on the placement of runs `top-signoff-6` and `top-signoff-7` (the same placement) and in the CI dry run at dffb822 | `make check-top-floorplan` |
+| Port budgets, modes | req 0.5 ns, ret 0.625 ns, APB 4.0 ns, scan 5.0 ns; func, shift, mbist | partition: met in all modes in sign-off; top: slack passes in all modes | partition `make-signoff-2`, top `top-signoff-7` |
+| Clock skew, insertion | <= 100 ps; <= 595 ps from the corner pin | partition 41.1 ps, 202.7 ps (`make-signoff-1`); flat over both levels from the clk pin, extracted: skew 90.0 ps (SS, meets) and 127.2 ps (FF), insertion 647.2 ps at SS (open: `top_skew`) | `make check-flat-timing` on `top-signoff-7` |
 | Static IR drop, partition | 0.6% at the workload (sign-off); 0.75% at 1.25 x the worse virus load (own check) | sign-off passes; 0.424% (own check, FP32-add load, VSS) | `make-signoff-2` |
-| Static IR drop, top | 1.8% (sign-off); 2.25% at 1.25 x (own check) | sign-off: passes on both rails; own check at 1.25 x the FP32-add load: VDD 2.000%, VSS 2.271% (open: `top_ir`); March C- VDD 1.629%, VSS 1.886% | `top-signoff-6` |
-| Routing DRC | 0 markers, decks clean | partition 0, drc and lvs pass (`make-signoff-2`); top: 0 router markers, routing and drc pass (337 of 1,682 windows), lvs no shorts or opens, `wells` item open on tapped n-wells inside `u_partition_7` (`tool:` row), own n-well check passes | `top-signoff-6` |
+| Static IR drop, top | 1.8% (sign-off); 2.25% at 1.25 x (own check) | sign-off: passes on both rails; own check at 1.25 x the FP32-add load: VDD 1.986%, VSS 2.271% (open: `top_ir`); March C- VDD 1.629%, VSS 1.886% | `top-signoff-7` |
+| Routing DRC | 0 markers, decks clean | partition 0, drc and lvs pass (`make-signoff-2`); top: 0 router markers, routing and drc pass (337 of 1,682 windows), lvs no shorts or opens, `wells` item open on tapped n-wells inside `u_partition_7` (`tool:` row), own n-well check passes | `top-signoff-7` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 86.7% and 75.0% | `make-signoff-1` |
 
 ## Status
@@ -89,8 +94,13 @@ Closed:
   `top-signoff-4` these pass again but for routing and drc (see below), and
   so do setup in every mode and the port registers' window in the clocks
   check.
+- The top's sign-off checks on the layout of run `top-signoff-7`
+  (`runs/excerpts/top_signoff_7.txt`): every check passes but lvs, whose
+  `wells` item is a `tool:` row, and record; clocks and electrical failed
+  there only on pending rows that no longer applied, which are now removed.
 - The top's scan shift through its 16 chains (34,024 flops, 2,395 shifts)
-  passes on the layout of run `top-signoff-4`, as does its floorplan check.
+  passes on the layouts of runs `top-signoff-4` and `top-signoff-7`, as does
+  its floorplan check.
 - The project's own checks, each seen to fail on its bad input: floorplan and
   scan targets of both levels, four-state simulation, scan shift through the
   partition's chains and through the top's 16 chains, SLVT share, static IR
@@ -98,21 +108,26 @@ Closed:
   insertion delay across the hierarchy, and the top's n-well taps. Their
   figures stand in the table above or in `signoff/pending`.
 
-Open (each in `signoff/pending`, figures of run `top-signoff-6` unless named):
+Open (each in `signoff/pending`, figures of run `top-signoff-7` unless named):
 
-- Top clocks: port skew at FF 69.3 ps on 5 of 2,314 port registers
-  (`u_return/ret_data[352]`), against 62.5 ps.
-- Top electrical: 1 pin over the slew limit, `u_core_clock_mux/wire43021/A`
-  at 383.5 ps, at the end of 193 um of the scan_mode wire to the clock mux.
-- Top clock tree, flat: insertion 741.6 ps and skew 174.9 ps (SS), against
-  595 ps and 100 ps; the flat timing check fails on that line only.
+- Top clock tree, flat: insertion 647.2 ps at SS against 595 ps, with the
+  west partitions 29 ps behind the east ones; skew 90.0 ps at SS meets 100 ps,
+  127.2 ps at FF does not, since the partitions' registers lag the top's at
+  FF (the balance is made at SS). The flat timing check fails on that line
+  only.
 - Top IR, own check at 1.25 times the FP32-add load: VSS 2.271% against
-  2.25% (the same in runs `make-signoff-2` and `top-signoff-6`), hottest west of the spine's second straps and
-  in the die's southeast corner.
+  2.25% (the same in runs `make-signoff-2`, `top-signoff-6` and
+  `top-signoff-7`), hottest west of the spine's second straps and in the
+  die's southeast corner.
 - Top lvs: the `wells` item flags tapped n-wells inside `u_partition_7`; a
   `tool:` row, with `make check-wells` standing in.
-- No whole top run with `--record`; the top is 49% over its size estimate,
-  and the locked planned sizes are twice the requirements' estimates.
+- The routing stage moves the pclk pin three M7 tracks east, clear of
+  `u_partition_2` (it trades places with `prdata[0]`); the floorplan stage
+  should place it there in its next run.
+- No whole top run with `--record` has ended: one was started on this
+  layout after the run above and had not ended when these figures were
+  committed; the top is 49% over its size estimate, and the locked planned
+  sizes are twice the requirements' estimates.
 
 ## Using the repository
 
