@@ -141,6 +141,13 @@ Own checks on this layout (``excerpts/top_signoff_7_checks.txt``):
 The picture is ``images/top_route_10.png``; the IR maps are
 ``images/top_ir_workload_vdd_8.png`` and ``images/top_ir_workload_vss_8.png``.
 
+A second whole run with ``--record`` on the same layout, with the clocks and
+electrical rows removed (``excerpts/top_signoff_7_record.txt``), read
+``SIGNOFF FAIL atu (not signed off): 28 passed; failed: record; open: lvs``.
+record failed only on its pending row, which no longer applied and is
+removed; the run wrote 18 figures to ``signoff.csv`` (setup 12.3 ps, hold
+15.6 ps, 194.02 mW).
+
 Next
 ----
 

@@ -30,8 +30,11 @@ unless a row names another run.
   M6 and M7. Slack passes in every mode at both corners (setup +12.3 ps, hold
   +15.6 ps at FF), and clocks (worst port register 55.1 ps from the mean at
   FF, limit 62.5 ps) and electrical now pass, so their pending rows are gone.
-  Open are the lvs `wells` item (`tool:` row, `make check-wells` stands in)
-  and the record. drc passes (337 of 1,682 windows). The whole run read
+  Open is the lvs `wells` item (`tool:` row, `make check-wells` stands in).
+  A second whole run with `--record` on the same layout, with the two rows
+  removed, read `SIGNOFF FAIL atu: 28 passed; failed: record; open: lvs`,
+  record failing only on its own stale pending row, now removed; its figures
+  are in `runs/signoff.csv` (`runs/excerpts/top_signoff_7_record.txt`). drc passes (337 of 1,682 windows). The whole run read
   `SIGNOFF FAIL atu: 26 passed; failed: clocks, electrical; open: lvs,
   record`, the two failures only on their stale pending rows.
 - Own checks: flat timing meets setup and hold everywhere and fails on its
@@ -124,9 +127,7 @@ Open (each in `signoff/pending`, figures of run `top-signoff-7` unless named):
 - The routing stage moves the pclk pin three M7 tracks east, clear of
   `u_partition_2` (it trades places with `prdata[0]`); the floorplan stage
   should place it there in its next run.
-- No whole top run with `--record` has ended: one was started on this
-  layout after the run above and had not ended when these figures were
-  committed; the top is 49% over its size estimate, and the locked planned
+- The top is 49% over its size estimate, and the locked planned
   sizes are twice the requirements' estimates.
 
 ## Using the repository
