@@ -34,7 +34,7 @@ unless a row names another run.
   A second whole run with `--record` on the same layout, with the two rows
   removed, read `SIGNOFF FAIL atu: 28 passed; failed: record; open: lvs`,
   record failing only on its own stale pending row, now removed; its figures
-  are in `runs/signoff.csv` (`runs/excerpts/top_signoff_7_record.txt`). drc passes (337 of 1,682 windows). The whole run read
+  are in `runs/signoff.csv` (`runs/excerpts/top_signoff_7_record.txt`). drc passes (337 of 1,682 windows). The first whole run read
   `SIGNOFF FAIL atu: 26 passed; failed: clocks, electrical; open: lvs,
   record`, the two failures only on their stale pending rows.
 - Own checks: flat timing meets setup and hold everywhere and fails on its
@@ -99,8 +99,8 @@ Closed:
   check.
 - The top's sign-off checks on the layout of run `top-signoff-7`
   (`runs/excerpts/top_signoff_7.txt`): every check passes but lvs, whose
-  `wells` item is a `tool:` row, and record; clocks and electrical failed
-  there only on pending rows that no longer applied, which are now removed.
+  `wells` item is a `tool:` row; clocks, electrical and record failed there
+  only on pending rows that no longer applied, which are now removed.
 - The top's scan shift through its 16 chains (34,024 flops, 2,395 shifts)
   passes on the layouts of runs `top-signoff-4` and `top-signoff-7`, as does
   its floorplan check.
