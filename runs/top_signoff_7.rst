@@ -45,8 +45,9 @@ Changes
 Clock tree stage
 ----------------
 
-Placement parasitics, clock wires read as M6, late arrival at SS
-(``probe`` sessions on both trees):
+Placement parasitics, clock wires read as M6, late arrival at SS, read in
+separate OpenROAD sessions on both trees' clock tree databases (ad hoc
+scripts, not part of the flow):
 
 .. list-table::
    :header-rows: 1
@@ -147,6 +148,14 @@ electrical rows removed (``excerpts/top_signoff_7_record.txt``), read
 record failed only on its pending row, which no longer applied and is
 removed; the run wrote 18 figures to ``signoff.csv`` (setup 12.3 ps, hold
 15.6 ps, 194.02 mW).
+
+After this run, the next commit reads the partition view's latency figures
+through one procedure in the clock tree stage and names the ECO's port skew
+limit once. Run again on this run's scan database and detailed route in
+scratch folders (12 and 3 threads), the clock tree stage wrote the same
+balance and timing reports and log, and the ECO the same report (the same 4
+swaps, setup +12.3 ps, hold +15.6 ps, worst port register 55.1 ps). A rebuild
+at that commit reruns those stages.
 
 Next
 ----

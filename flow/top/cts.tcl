@@ -298,12 +298,13 @@ set_propagated_clock [all_clocks]
 read_sdc flow/constraints/atu_func.sdc
 set delay_cell BUFx2_ASAP7_75t_L
 
-proc partition_latency {corner} {
+# A figure of the partition view's clock latency file (late_mean_ps by default).
+proc partition_latency {corner {figure late_mean_ps}} {
   set file [open $::env(TOP_ABSTRACT_DIR)/atu_partition_${corner}_latency.txt]
   set text [read $file]
   close $file
-  if {![regexp {late_mean_ps ([0-9.]+)} $text -> latency]} {
-    error "no late mean latency in the $corner view"
+  if {![regexp "$figure (\\S+)" $text -> latency] || ![string is double -strict $latency]} {
+    error "no $figure in the $corner view's latency"
   }
   return $latency
 }
@@ -474,12 +475,8 @@ foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
   if {[string match u_partition_* [get_full_name $pin]]} continue
   lappend late [get_property $pin arrival_max_rise]
 }
-set file [open $::env(TOP_ABSTRACT_DIR)/atu_partition_slow_latency.txt]
-set text [read $file]
-close $file
-if {![regexp {late_mean_ps ([0-9.]+)} $text -> view_mean] || ![regexp {late_max_ps ([0-9.]+)} $text -> view_max]} {
-  error "no late latency in the slow view"
-}
+set view_mean [partition_latency slow]
+set view_max [partition_latency slow late_max_ps]
 set pins [lmap instance $partitions {get_property [get_pins $instance/clk] arrival_max_rise}]
 puts $report [format "Late arrival, top registers: min %.1f mean %.1f max %.1f ps (%d pins); partition registers: mean %.1f max %.1f ps" \
   [tcl::mathfunc::min {*}$late] [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] [tcl::mathfunc::max {*}$late] \

@@ -240,10 +240,12 @@ puts [format "hold: %d cells on hold paths under %.1f ps tried, %d swapped (%d c
 # top's registers at each corner. On the layout of run top-signoff-6 it read 5 of 2,314 over at FF, all late, up
 # to 69.3 ps (u_return/ret_data[352], 441.0 ps against a mean of 371.7 ps), on leaves that the clock tree stage
 # had split off. A port register further than port_skew_target from the mean of the top's registers (the
-# partitions and the SRAMs aside) at either corner gets the buffer that drives its clock pin in a faster flavour
-# if it is late and in a slower one if it is early. A swap is kept where that register's worst distance from the
-# mean shrinks, no other port register on the buffer ends further off than both the target and its own distance
-# before, hold at both corners stays at or above where it stood, and setup at SS stays at or above its floor.
+# partitions and the SRAMs aside) at either corner gets the buffers that clock it, from the one at its clock pin
+# up three levels, in a faster flavour if it is late and in a slower one if it is early, until it is within the
+# target. A swap is kept where that register's worst distance from the mean shrinks, no other port register
+# below the buffer ends further off than both the target and its own distance before, hold at both corners stays
+# at or above where it stood, and setup at SS stays at or above its floor.
+set port_skew_limit 62.5
 set port_skew_target 55.0
 # A register's clock latency as the budgets take it: midway between the early and the late arrival of the rising
 # edge at its clock pin.
@@ -295,7 +297,10 @@ foreach pin $top_clock_pins {
     dict set port_sta $key $pin
   }
 }
-set port_skew_before [tcl::mathfunc::max {*}[lmap skew [dict values $port_pins] {expr {abs($skew)}}]]
+proc worst_port_skew {} {
+  return [tcl::mathfunc::max {*}[lmap skew [dict values $::port_pins] {expr {abs($skew)}}]]
+}
+set port_skew_before [worst_port_skew]
 # The port registers' clock pins below a clock buffer, through the buffers under it.
 proc port_pins_below {buffer} {
   set found {}
@@ -344,7 +349,6 @@ proc try_port_clock {buffer name skew} {
     [dict get $::port_pins $name]]
   return $kept
 }
-# From the buffer at the clock pin up three levels, until the register is within the target.
 set port_skew_swaps 0
 set port_skew_tried [dict create]
 foreach name [dict keys $port_pins] {
@@ -361,15 +365,15 @@ foreach name [dict keys $port_pins] {
     set input [$buffer findITerm A]
   }
 }
-set port_skew_after [tcl::mathfunc::max {*}[lmap skew [dict values $port_pins] {expr {abs($skew)}}]]
+set port_skew_after [worst_port_skew]
 set port_skew_over [llength [lmap skew [dict values $port_pins] {
-  if {abs($skew) <= 62.5} continue
+  if {abs($skew) <= $port_skew_limit} continue
   set skew
 }]]
 puts [format "port registers: %d, mean arrival %s ps, worst distance from the mean %.1f ps before and %.1f ps\
-  after %d clock buffer swaps, %d over 62.5 ps" [dict size $port_pins] \
+  after %d clock buffer swaps, %d over %.1f ps" [dict size $port_pins] \
   [join [dict values [dict map {corner mean} $mean_arrival {format %.1f $mean}]] " and "] \
-  $port_skew_before $port_skew_after $port_skew_swaps $port_skew_over]
+  $port_skew_before $port_skew_after $port_skew_swaps $port_skew_over $port_skew_limit]
 
 # Every change must be a swap between flavours of one cell with the same outline and pins, or the stage stops.
 proc pin_shapes {master} {

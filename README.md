@@ -18,7 +18,9 @@ clock at the southwest corner. The detailed router ended with 0 markers.
 ## Targets and results
 
 The design is **not signed off**. Top figures come from run `top-signoff-7`
-(scripts of commit bf9df39) and partition figures from run `make-signoff-2`
+(scripts of commit bf9df39; the commit after the run merged repeated code in
+the clock tree and ECO stages, and gave the same reports on that run's
+databases) and partition figures from run `make-signoff-2`
 unless a row names another run.
 
 - Partition: SIGNOFF PASS again after a rebuild from an empty folder in run
