@@ -26,7 +26,6 @@ set target_y_grid 2.16
 set target_channel 12.0
 set target_top_layer M7
 set target_bump_pitch 50.0
-set target_bump_first 25.0
 set target_root_reach 20.0
 
 # OUTLINE
@@ -169,8 +168,10 @@ dict for {rule names} $broken {
 }
 
 # BUMPS
-# Every supply pin is a bump on M9, on the 50 um grid from (25, 25) um, VDD where the column and row
-# indices add up to an even number.
+# Every supply pin is a bump on M9, on a 50 um grid over the whole die: the outermost columns and rows stand
+# within half a pitch of the die's edges, and VDD sits where the column and row indices add up to an even
+# number, counted from the southwest bump.
+set bump_centres {}
 foreach net_name {VDD VSS} {
   set port [$block findBTerm $net_name]
   if {$port eq "NULL"} {
@@ -179,13 +180,36 @@ foreach net_name {VDD VSS} {
   }
   foreach pin [$port getBPins] {
     foreach box [$pin getBoxes] {
-      set column [expr {round(([microns [$box xMin]] + [microns [$box xMax]]) / 2 / $target_bump_pitch - 0.5)}]
-      set row [expr {round(([microns [$box yMin]] + [microns [$box yMax]]) / 2 / $target_bump_pitch - 0.5)}]
-      set expected [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
-      set bump_x [expr {$target_bump_first + $column * $target_bump_pitch}]
-      if {[[$box getTechLayer] getName] ne "M9" || $expected ne $net_name || abs([microns [$box xMin]] - $bump_x) > 5} {
-        fail "$net_name pin at ([microns [$box xMin]], [microns [$box yMin]]) um is not a $net_name bump"
+      if {[[$box getTechLayer] getName] ne "M9"} {
+        fail "$net_name pin at ([microns [$box xMin]], [microns [$box yMin]]) um is not on M9"
+        continue
       }
+      lappend bump_centres [list $net_name [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+  }
+}
+if {[llength $bump_centres]} {
+  # A bump's pin is centred on its strap, VDD's half a strap pair west of the bump and VSS's east of it, and is
+  # cut to the strap's ends in y, so the columns are read from the pins' x and the rows from their pitch.
+  set first_x [tcl::mathfunc::min {*}[lmap bump $bump_centres {lindex $bump 1}]]
+  set last_x [tcl::mathfunc::max {*}[lmap bump $bump_centres {lindex $bump 1}]]
+  set first_y [tcl::mathfunc::min {*}[lmap bump $bump_centres {lindex $bump 2}]]
+  set last_y [tcl::mathfunc::max {*}[lmap bump $bump_centres {lindex $bump 2}]]
+  foreach {edge gap} [list west $first_x east [expr {$width - $last_x}] south $first_y north [expr {$height - $last_y}]] {
+    if {$gap > $target_bump_pitch / 2 + 5} {
+      fail [format "the outermost bumps stand %.1f um from the die's %s edge, over half the bump pitch" $gap $edge]
+    }
+  }
+  foreach bump $bump_centres {
+    lassign $bump net_name x y
+    set column [expr {round(($x - $first_x) / $target_bump_pitch)}]
+    set row [expr {round(($y - $first_y) / $target_bump_pitch)}]
+    set expected [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+    if {$expected ne $net_name || abs($x - $first_x - $column * $target_bump_pitch) > 5 ||
+        abs($y - $first_y - $row * $target_bump_pitch) > 5} {
+      fail [format "%s pin at (%.2f, %.2f) um is not a %s bump on the %.0f um grid" $net_name $x $y $net_name \
+        $target_bump_pitch]
     }
   }
 }

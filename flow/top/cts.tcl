@@ -47,8 +47,13 @@ puts "clock nets: [llength $placement_buffers] placement buffers removed"
 # The clock enters at the southwest corner and reaches the core clock mux at the spine's west end. From the mux a
 # trunk of large buffers runs along the spine's centre line to the centre of the partitions' clock pins, where
 # the partition tree and the register tree start, so that the east and west halves see the same distance.
-set trunk_buffer BUFx24_ASAP7_75t_L
-set trunk_step 100.0             ;# um between trunk buffers, where wire and buffer delay are about equal
+# Every clock tree buffer is SLVT, here and in the partitions' own trees. At SS a BUFx24 takes 27.6 ps into 23 fF
+# against 32.4 ps in LVT, and a partition's clock pin is five or six such stages from the mux, its registers five
+# more. With a buffer every 150 to 200 um, buffered M6 wire costs about 0.35 ps/um at SS against 0.41 ps/um at
+# 100 um (Elmore estimate from the platform's wire table and the BUFx24's delay table).
+set trunk_buffer BUFx24_ASAP7_75t_SL
+set tree_buffer BUFx16f_ASAP7_75t_SL
+set trunk_step 140.0             ;# um between trunk buffers at most
 
 set mux_pin [mux_output $block u_core_clock_mux]
 set core_clock [$mux_pin getNet]
@@ -114,12 +119,10 @@ foreach net [concat [list $core_clock] $trunk_nets] {
 }
 
 # CLOCK GATES
-# Each clock gate takes its clock from the nearest trunk stage, ahead of the register tree, so that its own tree
-# can later be delayed to match the ungated registers. A buffer of its own at that stage drives the gates, which
-# keeps their wires off the trunk.
+# The gates leave the core clock here and are fed from the register feeds below.
 set gates {}
 set register_sinks {}
-set gate_pins [dict create]
+set gate_pins {}
 foreach iterm $sinks {
   set instance [$iterm getInst]
   $iterm disconnect
@@ -128,27 +131,8 @@ foreach iterm $sinks {
     lappend register_sinks $iterm
     continue
   }
-  lassign [$iterm getAvgXY] found gate_x gate_y
-  set nearest 0
-  set nearest_distance Inf
-  foreach net $trunk_nets {
-    lassign [[[$net getFirstOutput] getInst] getLocation] x y
-    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-    if {$distance < $nearest_distance} {
-      set nearest [lsearch $trunk_nets $net]
-      set nearest_distance $distance
-    }
-  }
-  dict lappend gate_pins $nearest $iterm
+  lappend gate_pins $iterm
   lappend gates $instance
-}
-dict for {stage pins} $gate_pins {
-  set trunk_net [lindex $trunk_nets $stage]
-  lassign [[[$trunk_net getFirstOutput] getInst] getLocation] x y
-  set gate_net [clock_buffer $block BUFx12_ASAP7_75t_L clock_gates_[expr {$stage + 1}] $trunk_net $x $y]
-  foreach iterm $pins {
-    $iterm connect $gate_net
-  }
 }
 
 # PORT REGISTERS
@@ -182,14 +166,6 @@ if {[llength $port_sinks] < 100} {
   error "only [llength $port_sinks] ungated port registers found"
 }
 
-# PORT REGISTER ROOT
-# The core clock mux drives the first trunk buffer alone, and the port registers hang on a root of their own at
-# the centre. The other ungated registers hang on the partition tree's half buffers below.
-set port_root [clock_buffer $block $trunk_buffer clock_port_registers $trunk_tap $centre_x $centre_y]
-foreach iterm $port_sinks {
-  $iterm connect $port_root
-}
-
 # PARTITION TREE
 # An H-tree from the trunk tap reaches the eight partition clock pins over equal wires. Its root drives the west
 # and east halves, each half's buffer its two columns, and each column's buffer the south and north partition
@@ -204,31 +180,65 @@ set columns [lsort -integer -unique $pin_xs]
 if {[llength $columns] != 4} {
   error "expected four partition columns, found [llength $columns]"
 }
-set half_nets [dict create]
+set tree_wide_nets [list $partition_root]
 foreach half {west east} half_columns [list [lrange $columns 0 1] [lrange $columns 2 3]] {
   set half_x [expr {([lindex $half_columns 0] + [lindex $half_columns 1]) / 2.0}]
   set half_net [clock_buffer $block $trunk_buffer clock_partitions_$half $partition_root $half_x $centre_y]
-  dict set half_nets $half $half_net
+  lappend tree_wide_nets $half_net
   foreach column_x $half_columns {
-    set column [lsearch $columns $column_x]
-    set column_net [clock_buffer $block BUFx16f_ASAP7_75t_L clock_partitions_column_$column $half_net \
-      $column_x $centre_y]
     foreach name $partitions pin_x $pin_xs pin_y $pin_ys {
       if {$pin_x == $column_x} {
-        set pin_net [clock_buffer $block BUFx16f_ASAP7_75t_L clock_partitions_pin_[regsub {^u_partition_} $name {}] \
-          $column_net $pin_x $pin_y]
+        set pin_net [clock_buffer $block $tree_buffer clock_partitions_pin_[regsub {^u_partition_} $name {}] \
+          $half_net $pin_x $pin_y]
         [[$block findInst $name] findITerm clk] connect $pin_net
       }
     }
   }
 }
 
+# The partition tree's wires get the trunk's spacing too.
+foreach net $tree_wide_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# REGISTER FEEDS
+# The registers and clock gates of each half take the clock from a feed of their own at the trunk tap, so that the
+# partition tree's half buffers drive their pins alone. On the layout of run top-signoff-7 the west half's buffer
+# also drove two register roots, 33.7 fF against the east's 18.0 fF, and its partitions' clock pins were reached
+# 25 ps later. Fed from the tap, the register groups arrive close to the partitions' registers and need few delay
+# buffers. A west feed one trunk stage earlier left them 118 to 222 ps early (trial on the layout of run
+# top-signoff-7), and their delay buffers then shrank at FF where the partitions' trees do not.
+set feed_nets [dict create]
+foreach half {west east} {
+  dict set feed_nets $half [clock_buffer $block $trunk_buffer clock_registers_$half $trunk_tap $centre_x $centre_y]
+}
+
+# PORT REGISTER ROOT
+# The port registers hang on a root of their own at their centroid, fed like the other registers of its half. On
+# the layout of run top-signoff-7 the centroid lies at (151.6, 159.9) um, 138 um west of the centre where the
+# root had stood.
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm $port_sinks {
+  lassign [$iterm getAvgXY] found x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set port_x [expr {$sum_x / [llength $port_sinks]}]
+set port_y [expr {$sum_y / [llength $port_sinks]}]
+set port_root [clock_buffer $block $trunk_buffer clock_port_registers \
+  [dict get $feed_nets [expr {$port_x < $centre_x ? "west" : "east"}]] $port_x $port_y]
+foreach iterm $port_sinks {
+  $iterm connect $port_root
+}
+puts [format "port register root at (%.1f, %.1f) um" [expr {$port_x / $dbu}] [expr {$port_y / $dbu}]]
+
 # REGISTER REGIONS
 # The other ungated registers sit along the whole spine. On one register tree from the die's centre (run
 # top-signoff-6) their clock passed nine buffers after the root, three of them repeaters on single wires, and
 # arrived from 566.6 to 741.6 ps at SS, flat and extracted, while the partitions' registers arrived at 630.9 to
 # 700.1 ps. Each column of the partition tree therefore gets a register root of its own beside the column
-# buffer, driven by the half's buffer, and the registers nearest that column in x hang on it, so that each tree
+# buffer, driven by its half's feed, and the registers nearest that column in x hang on it, so that each tree
 # spans a quarter of the spine.
 set region_sinks [dict create]
 foreach iterm $other_sinks {
@@ -244,13 +254,38 @@ foreach iterm $other_sinks {
 set register_roots {}
 foreach column [lsort -integer [dict keys $region_sinks]] {
   set half [expr {$column < 2 ? "west" : "east"}]
-  set root [clock_buffer $block $trunk_buffer clock_registers_$column [dict get $half_nets $half] \
+  set root [clock_buffer $block $trunk_buffer clock_registers_$column [dict get $feed_nets $half] \
     [lindex $columns $column] $centre_y]
   foreach iterm [dict get $region_sinks $column] {
     $iterm connect $root
   }
   lappend register_roots $root
   puts "register region $column: [llength [dict get $region_sinks $column]] ungated registers"
+}
+
+# GATE FEEDS
+# The clock gates of each half share a buffer at their centroid on the half's feed. Fed from the trunk's first
+# stages (run top-signoff-7), their trees needed 10 to 13 delay buffers, 210 to 265 ps at SS, which shrank to
+# about half at FF where the partitions' trees shrink to 0.7, so the gated registers led the skew at FF.
+set half_gates [dict create]
+foreach iterm $gate_pins {
+  lassign [$iterm getAvgXY] found x y
+  dict lappend half_gates [expr {$x < $centre_x ? "west" : "east"}] $iterm
+}
+dict for {half pins} $half_gates {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set gate_net [clock_buffer $block BUFx12_ASAP7_75t_SL clock_gates_$half [dict get $feed_nets $half] \
+    [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+  foreach iterm $pins {
+    $iterm connect $gate_net
+  }
+  puts "gate feed $half: [llength $pins] clock gates"
 }
 
 # Tree buffers are legalized ahead of the register tree, so that its roots sit where they stay.
@@ -273,7 +308,7 @@ set_wire_rc -clock -layer M5
 # the spine's crowded west end gave some east clusters to west branches, up to 257 um away, which made the
 # register tree's late end (runs/top_cts_4.rst, trial B: top registers 566 to 681 ps at SS against 602 to
 # 814 ps).
-clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $trunk_buffer -buf_list [list BUFx12_ASAP7_75t_SL $tree_buffer] \
   -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 25 \
   -clustering_unbalance_ratio 0.9 -balance_levels -repair_clock_nets
 detailed_placement
@@ -287,6 +322,13 @@ detailed_placement
 # their centroid, one for those on each side of the buffer, along the net's longer extent.
 source flow/top/leaf_split.tcl
 split_spread_leaves 25.0
+
+# WIDE DRIVERS
+# The tree builder splits sinks up to 90:10, which left one buffer of the port registers' tree driving 29 leaf
+# buffers and 78 fF with 64 ps of slew at SS, and its leaves the tree's late end (trial on the layout of run
+# top-signoff-7). A buffer that drives more than 12 buffers gets a clone for the farther half of them.
+clone_wide_drivers 12
+detailed_placement
 
 # BALANCE
 # The gated trees, the ungated registers and the partitions' registers end at different depths. Each group's
@@ -361,38 +403,60 @@ set arrivals [dict map {name group} $groups {group_arrival $group}]
 set target [tcl::mathfunc::max {*}[dict values $arrivals]]
 set steps [dict map {name arrival} $arrivals {set delay_step}]
 set inserted 0
+set taken_back 0
+# A round's buffers are taken out again where they leave their group further from the target than before, and
+# that group is left as it is. The first buffer at a root gains less than the next ones of a chain (13 ps against
+# about 20 ps at SS at a clock gate, trial on the layout of run top-signoff-7), so a later round can overshoot.
+set settled {}
 for {set round 1} {$round <= 6} {incr round} {
   set added [dict create]
   dict for {name arrival} $arrivals {
+    if {$name in $settled} continue
     set step [dict get $steps $name]
     set count [expr {$round == 1 ? int(($target - $arrival) / $step) : round(($target - $arrival) / $step)}]
     if {$count <= 0} continue
     set root [get_pins [lindex [dict get $groups $name] 0]]
     lassign [[sta::sta_to_db_pin $root] getAvgXY] found x y
     puts [format "balance round %d: %s %.1f ps early, %d delay buffers" $round $name [expr {$target - $arrival}] $count]
+    set buffers {}
     for {set i 0} {$i < $count} {incr i} {
       incr inserted
       insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $root] -load_pins $root \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name clock_balance_$inserted -net_name clock_balance_$inserted
+      lappend buffers clock_balance_$inserted
     }
-    dict set added $name $count
+    dict set added $name $buffers
   }
   if {![dict size $added]} break
   estimate_parasitics -placement
-  dict for {name count} $added {
+  set removed 0
+  dict for {name buffers} $added {
+    set before [dict get $arrivals $name]
     set arrival [group_arrival [dict get $groups $name]]
-    set gained [expr {$arrival - [dict get $arrivals $name]}]
+    if {abs($arrival - $target) > abs($before - $target)} {
+      puts [format "balance round %d: %s taken back, %.1f ps from the target against %.1f ps" $round $name \
+        [expr {$arrival - $target}] [expr {$before - $target}]]
+      remove_buffers {*}$buffers
+      incr taken_back [llength $buffers]
+      lappend settled $name
+      incr removed
+      continue
+    }
+    set gained [expr {$arrival - $before}]
     if {$gained > 1.0} {
-      dict set steps $name [expr {$gained / $count}]
+      dict set steps $name [expr {$gained / [llength $buffers]}]
     }
     dict set arrivals $name $arrival
+  }
+  if {$removed} {
+    estimate_parasitics -placement
   }
 }
 detailed_placement
 estimate_parasitics -placement
 set report [open $reports/cts_balance.txt w]
-puts $report [format "%d delay buffers, group mean late arrival at the slow corner (ps):" $inserted]
+puts $report [format "%d delay buffers, group mean late arrival at the slow corner (ps):" [expr {$inserted - $taken_back}]]
 dict for {name group} $groups {
   puts $report [format "  %-44s %4d sinks %8.1f" $name [llength [lindex $group 1]] [group_arrival $group]]
 }

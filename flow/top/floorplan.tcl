@@ -213,13 +213,17 @@ foreach name $west_names {
   incr index
 }
 
-# APB, scan and mbist_mode pins sit on M7, two tracks apart, centred on the middle channel.
+# APB, scan and mbist_mode pins sit on M7, two tracks apart, centred on the middle channel. pclk goes in the
+# middle of the row. First in its bit order, it stood 32 nm inside u_partition_2's east edge, where its net, held
+# to M6 and M7 as a clock, turned east on M6 over the partition's edge and left a short that the detailed router
+# could not remove (run top-signoff-7, first route).
 set m7_pitch [microns [[$tech findLayer M7] getPitch]]
 set south_names [lsort -dictionary [lmap port [$block getBTerms] {
   set name [$port getName]
-  if {![regexp {^(p|scan_|mbist_mode)} $name] || $name eq "scan_clk"} continue
+  if {![regexp {^(p|scan_|mbist_mode)} $name] || $name in {scan_clk pclk}} continue
   set name
 }]]
+set south_names [linsert $south_names [expr {[llength $south_names] / 2}] pclk]
 set south_step [expr {2 * $m7_pitch}]
 set south_x [expr {($middle_channel_left + $middle_channel_right - [llength $south_names] * $south_step) / 2}]
 foreach name $south_names {

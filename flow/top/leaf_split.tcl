@@ -68,3 +68,64 @@ proc split_spread_leaves {reach} {
   puts "spread leaves: $added leaf buffers added for sinks over $reach um from their leaf buffer"
   return $added
 }
+
+# Clones the tree's buffers that drive more than limit buffers: the clone takes the driver's input, stands at the
+# centroid of the loads on the far side of the median along their longer extent, and drives those. Returns the
+# number of clones and puts each one.
+proc clone_wide_drivers {limit} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set added 0
+  foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] <= $limit} continue
+    set points [lmap iterm $loads {list $iterm {*}[lrange [$iterm getAvgXY] 1 2]}]
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set points [lsort -integer -index $axis $points]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set driver_position [expr {$axis == 1 ? $driver_x : $driver_y}]
+    set half [expr {[llength $points] / 2}]
+    # The clone takes the half farther from the driver.
+    set far [lrange $points $half end]
+    if {abs([lindex $points 0 $axis] - $driver_position) > abs([lindex $points end $axis] - $driver_position)} {
+      set far [lrange $points 0 [expr {$half - 1}]]
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $far {
+      set sum_x [expr {$sum_x + [lindex $point 1]}]
+      set sum_y [expr {$sum_y + [lindex $point 2]}]
+    }
+    set instance [$driver getInst]
+    set master [$instance getMaster]
+    incr added
+    set name clock_clone_$added
+    set clone [odb::dbInst_create $block $master $name]
+    set clone_net [odb::dbNet_create $block ${name}_net]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect [[$instance findITerm A] getNet]
+    [$clone findITerm Y] connect $clone_net
+    foreach point $far {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    $clone setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
+    $clone setPlacementStatus PLACED
+    puts [format "%s (%s) takes %d of the %d buffers that %s drives" $name [$master getName] [llength $far] \
+      [llength $loads] [$instance getName]]
+  }
+  puts "wide drivers: $added clones for drivers of over $limit buffers"
+  return $added
+}

@@ -62,11 +62,22 @@ add_pdn_stripe -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.16 -st
 # At 25 um, the M8 straps next to the VSS bumps at the spine's west end carried up to 2.65 mA (run
 # make-signoff-1), so the pairs now stand at a quarter of the bump pitch, from the core's edge on.
 set bump_pitch 50.0
-set bump_first 25.0
 set bump_strap_width 1.6
 set bump_strap_spacing 3.2
 set bump_strap_centre [expr {($bump_strap_spacing + $bump_strap_width) / 2}]
 set upper_strap_pitch [expr {$bump_pitch / 4}]
+set bump_reach [expr {$bump_strap_centre + $bump_strap_width / 2}]
+
+# The bump grid is centred on the die, with as many columns and rows as fit with each bump's strap inside the
+# core. From (25, 25) um (run top-signoff-7) the last column stood 54 um from the die's east edge, and the VSS
+# drop at 1.25 times the FP32-add load peaked at 2.271% in the southeast corner, 60 um from the nearest VSS bump.
+proc first_bump {length core_low core_high pitch reach} {
+  set count [expr {int(floor(($core_high - $core_low - 2 * $reach) / $pitch))}]
+  return [expr {($length - $count * $pitch) / 2}]
+}
+set bump_first_x [first_bump $width $core_x [microns [$core xMax]] $bump_pitch $bump_reach]
+set bump_first_y [first_bump $height $core_y [microns [$core yMax]] $bump_pitch $bump_reach]
+puts [format "bumps: first at (%.2f, %.2f) um" $bump_first_x $bump_first_y]
 proc first_strap {bump_first centre pitch core} {
   set first [expr {$bump_first - $centre}]
   while {$first - $pitch >= $core} {
@@ -75,9 +86,9 @@ proc first_strap {bump_first centre pitch core} {
   return [expr {$first - $core}]
 }
 add_pdn_stripe -layer M8 -width $bump_strap_width -spacing $bump_strap_spacing -pitch $upper_strap_pitch \
-  -offset [first_strap $bump_first $bump_strap_centre $upper_strap_pitch $core_y] -starts_with POWER
+  -offset [first_strap $bump_first_y $bump_strap_centre $upper_strap_pitch $core_y] -starts_with POWER
 add_pdn_stripe -layer M9 -width $bump_strap_width -spacing $bump_strap_spacing -pitch $upper_strap_pitch \
-  -offset [first_strap $bump_first $bump_strap_centre $upper_strap_pitch $core_x] -starts_with POWER
+  -offset [first_strap $bump_first_x $bump_strap_centre $upper_strap_pitch $core_x] -starts_with POWER
 
 add_pdn_connect -layers {M1 M2}
 add_pdn_connect -layers {M2 M3}
@@ -173,8 +184,8 @@ if {!$west_added || !$west_vias || !$west_rectangles} {
 }
 
 # BUMPS
-# Bumps sit on a 50 um grid from (25, 25) um, VDD and VSS alternating in a checkerboard. Each becomes a pin on
-# its own net's M9 strap, as long as the 16 um pad above it and cut to the strap's ends.
+# Bumps sit on the 50 um grid from (bump_first_x, bump_first_y), VDD and VSS alternating in a checkerboard. Each
+# becomes a pin on its own net's M9 strap, as long as the 16 um pad above it and cut to the strap's ends.
 set bump_pad 16.0
 set m9 [$tech findLayer M9]
 foreach net_name {VDD VSS} {
@@ -191,14 +202,12 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-# A bump whose straps would reach past the core, within a strap pair of the die's edge, is left out.
-set bump_reach [expr {$bump_strap_centre + $bump_strap_width / 2}]
 set core_right [microns [$core xMax]]
 set core_top [microns [$core yMax]]
-for {set column 0} {$bump_first + $column * $bump_pitch + $bump_reach <= $core_right} {incr column} {
-  for {set row 0} {$bump_first + $row * $bump_pitch + $bump_reach <= $core_top} {incr row} {
-    set x [expr {$bump_first + $column * $bump_pitch}]
-    set y [expr {$bump_first + $row * $bump_pitch}]
+for {set column 0} {$bump_first_x + $column * $bump_pitch + $bump_reach <= $core_right} {incr column} {
+  for {set row 0} {$bump_first_y + $row * $bump_pitch + $bump_reach <= $core_top} {incr row} {
+    set x [expr {$bump_first_x + $column * $bump_pitch}]
+    set y [expr {$bump_first_y + $row * $bump_pitch}]
     set net_name [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
     set strap_x [expr {$net_name eq "VDD" ? $x - $bump_strap_centre : $x + $bump_strap_centre}]
     set left [ord::microns_to_dbu [expr {$strap_x - $bump_strap_width / 2}]]

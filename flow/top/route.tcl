@@ -37,36 +37,6 @@ source flow/top/layers.tcl
 # the 92 um at SS. M6 and M7 are the lowest-resistance routing layers (11.9 and 12.5 against 20.3 and 19.3
 # Ohm/um in the platform's table), so those nets keep to them.
 set_routing_layers -signal M2-M7 -clock M6-M7
-# The pclk pin stood on M7 at the die's south edge 32 nm inside u_partition_2's east edge, and with M6 and M7
-# alone its net turned east on M6 over the partition's edge, where the detailed router left a short that it
-# could not remove (run top-signoff-7, first route). The global router takes its clock nets from the timing graph,
-# so the net cannot be given other layers; the pin instead trades places with prdata[0], three M7 tracks east
-# and 192 nm clear of the partition. prdata[0] is a signal net, free to use M2 to M5 there like the paddr pins
-# beside it. The floorplan stage should place the pins so in its next run.
-proc pin_bpin {name} {
-  set bterm [[ord::get_db_block] findBTerm $name]
-  if {$bterm eq "NULL"} {
-    error "no pin $name"
-  }
-  set bpins [$bterm getBPins]
-  if {[llength $bpins] != 1 || [llength [[lindex $bpins 0] getBoxes]] != 1} {
-    error "pin $name has other than one shape"
-  }
-  return [lindex $bpins 0]
-}
-proc pin_shape {bpin} {
-  set box [lindex [$bpin getBoxes] 0]
-  return [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set pclk_bpin [pin_bpin pclk]
-set other_bpin [pin_bpin {prdata[0]}]
-set pclk_shape [pin_shape $pclk_bpin]
-set other_shape [pin_shape $other_bpin]
-odb::dbBox_destroy [lindex [$pclk_bpin getBoxes] 0]
-odb::dbBox_destroy [lindex [$other_bpin getBoxes] 0]
-odb::dbBox_create $pclk_bpin {*}$other_shape
-odb::dbBox_create $other_bpin {*}$pclk_shape
-puts "pclk pin moved to x = [ord::dbu_to_microns [lindex $other_shape 1]] um, prdata\[0\] to x = [ord::dbu_to_microns [lindex $pclk_shape 1]] um"
 # Detailed routing starts only from a global route without overflow: global_route stops the stage when overflow
 # remains after its extra iterations. 20 of them at most (about a minute each here); the packed placement needed 4.
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose -congestion_iterations 20
