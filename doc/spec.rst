@@ -217,29 +217,42 @@ Clock
 
 The clock pin sits at the southwest corner, and its net runs up the west gap
 to the core clock mux at the spine's west end. From the mux a trunk of BUFx24
-buffers, one every 100 um or less, runs along the spine's centre line to the
-centre of the eight partition clock pins. Two branches start at that tap:
+buffers, one every 140 um or less, runs along the spine's centre line towards
+the centre of the eight partition clock pins. Its last stage, the tap, drives
+three kinds of buffer at the centre:
 
-- An H-tree to the partition clock pins. Its root drives a buffer for each
-  half (with a repeater half way), each half's buffer a buffer for each column,
-  and each column's buffer the south and north partitions, whose clock pins face
-  each other across the spine. Every pin sees the same wire length.
-- The register root, from which the tree builder makes the tree of the top's
-  ungated registers and lockup latches.
+- The root of the partition tree. It drives a buffer for each half, and each
+  half's buffer drives a buffer beside each of its four partition clock pins.
+  The south and north pins of a column face each other across the spine, and
+  every pin sees the same wire length.
+- A register feed for each half. It drives a register root beside each of the
+  half's columns, from which the tree builder makes the tree of the ungated
+  registers nearest that column, and a buffer at the centroid of the half's
+  clock gates.
+- The root of the port registers (those on the request and return ports and
+  behind rst_n), which stands at their centroid on its half's feed.
 
-The five clock gates take their clock from the nearest trunk stage through a
-buffer of their own, and the tree builder makes each gated tree. After the tree
-is built, the ungated registers, each gated tree and the partitions are
-balanced. A partition's registers count from its clock pin plus the latency that
-comes with its views (the mean late arrival at its registers, written with each
-corner's Liberty). Each group's mean late arrival at the slow corner is brought
-to the latest group's by BUFx2 delay buffers at the group's root.
+The tree builder makes each gated tree below its gate. A tree buffer that
+drives more than 12 buffers gets a clone, which takes the farther half of them.
+Every buffer of the trunk and the trees is SLVT, here and in the partitions.
+The trunk and the partition tree are routed on M6 and M7 with twice the default
+spacing.
 
-The longest path is about 640 um of trunk and tree. At about 50 ps per 100 um
-of buffered wire that is 320 ps, and a partition's own tree adds about 180 ps,
-against the 595 ps insertion limit. The top's register tree is deeper than a
-partition's, so in practice the slow-corner insertion is set by the register
-tree and the trunk (see the run records). SRAM clock pins are disconnected
+After the trees are built, each register root, each gated tree, the port
+registers and the partitions form a group. A partition's registers count from
+its clock pin plus the latency that comes with its views (the mean late
+arrival at its registers, written with each corner's Liberty). Each group's
+mean late arrival at the slow corner is brought to the latest group's by BUFx2
+delay buffers at the group's root. Fed from the tap, the register groups arrive
+close to the partitions' registers, so few delay buffers are needed. Delay
+buffers shrink more from SS to FF than the partitions' trees do, and long
+chains of them had made the gated registers early at FF.
+
+The longest path, to the clock pin of a partition in an outer column, is about
+630 um from the clock pin: about 100 um to the mux, 270 um of trunk and 250 um
+of tree. At about 50 ps per 100 um of buffered wire that is 320 ps, and a
+partition's own tree adds about 180 ps, against the 595 ps insertion limit.
+SRAM clock pins are disconnected
 before clock tree synthesis in the partition and joined to its register tree
 after it.
 
@@ -247,7 +260,9 @@ Power
 -----
 
 Bumps sit on a 50 um grid over the whole die, VDD and VSS alternating in a
-checkerboard, the first at (25, 25) um. M9 (vertical) and M8 (horizontal)
+checkerboard. The grid is centred on the die with as many columns and rows as
+fit with each bump's straps inside the core: 12 columns from x = 14.44 um and
+6 rows from y = 19.72 um, VDD at the southwest bump. M9 (vertical) and M8 (horizontal)
 straps run under the bump columns and rows, and M7 straps join them to the
 partitions' M6 straps, which are the partitions' supply pins. Partitions use M1
 and M2 rails with M5 and M6 straps, and the M5 straps cross the macros' M4

@@ -90,12 +90,20 @@ proc join_channels {block known} {
     }
   }
 
+  # A joined cell that overhangs its channel is moved inside first. Legalization left HB4xp67 hold buffers
+  # standing 0.41 um from the channel's east edge unplaced (DPL-0017), although the channel was 30% full.
   foreach group $groups {
     set box [lindex [[$group getRegion] getBoundaries] 0]
     set cell_area 0.0
     foreach inst [$group getInsts] {
       set master [$inst getMaster]
       set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+      lassign [$inst getLocation] x y
+      set inside_x [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}]
+      set inside_y [expr {min(max($y, [$box yMin]), [$box yMax] - [$master getHeight])}]
+      if {$inside_x != $x || $inside_y != $y} {
+        $inst setLocation $inside_x $inside_y
+      }
     }
     set count [expr {[dict exists $joined [$group getName]] ? [dict get $joined [$group getName]] : 0}]
     puts [format "%s: %d new cells joined, %.0f%% of its area filled" [$group getName] $count \

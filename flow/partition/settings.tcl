@@ -30,8 +30,8 @@ set place_density 0.60
 set slvt_limit 0.25
 
 # CLOCK TREE
-set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_wire_layer M5          ;# the platform's clock wire estimate is 51 ohm/um, M5 has 19
 
 # TIMING REPAIR
