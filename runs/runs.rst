@@ -243,6 +243,18 @@ placement, the routability estimate's global route). Area is the die.
      - 0
      - 0 router markers; drc passes
      - 578.88 x 289.44 = 167,551
+   * - ``make-signoff-3``
+     - both levels in one ``make signoff``: SLVT clock trees at both levels,
+       register feeds at the tap, centred bump grid
+     - 47466d6
+     - GDS of both levels; whole sign-off runs (partition SIGNOFF PASS; top
+       failed on ir and record, open on lvs)
+     - +16.6 (partition, sign-off); +10.7 (top, sign-off)
+     - 0
+     - +4.8 (partition, sign-off); +20.4 (top, FF, sign-off)
+     - 0
+     - 0 router markers; top drc passes
+     - 578.88 x 289.44 = 167,551
 
 Records:
 
@@ -297,5 +309,9 @@ Records:
 - ``top_signoff_7.rst``: the top's clock rebuilt by partition column with its
   trunk on M6 and M7, the pclk pin moved, the port register ECO; its eighth
   whole sign-off run and the own checks on its layout
+- ``make_signoff_3.rst``: both levels from their first changed stages in one
+  ``make signoff`` with SLVT clock trees, register feeds at the trunk tap and
+  the bump grid centred on the die: flat skew at FF met, insertion 617.0 ps,
+  the middle channel's south end the new IR hot spot
 
 Short report excerpts of the newest runs are in ``excerpts/``.

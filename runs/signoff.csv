@@ -4,7 +4,7 @@ atu,bench_lane_atomics_per_cycle,8
 atu,bench_return_latency_cycles,11
 atu,bench_workload_window_end_ns,1695.9
 atu,bench_workload_window_start_ns,195.9
-atu,cell_area_um2,7027.94
+atu,cell_area_um2,6782.82
 atu,core_area_um2,158717
 atu,die_area_um2,167551
 atu,excepted_endpoints,172
@@ -12,7 +12,7 @@ atu,exceptions,19
 atu,hold_slack_ns,0.015569
 atu,max_delays_ns,1.25
 atu,period_ns,1.25
-atu,power_mw,194.02
+atu,power_mw,198.462
 atu,setup_slack_ns,0.012275
 atu,synth_cells,23913
 atu,timed_endpoints,68939

@@ -10,63 +10,57 @@ project's own OpenROAD Tcl stages.
 
 ![Routed top level](doc/images/atu_route.png)
 
-The top level of run `top-signoff-7` (scripts of commit bf9df39): eight
-partitions in two rows around the spine of top logic, request and return pins
-on the west edge, APB and scan pins at the south edge of the middle channel,
-clock at the southwest corner. The detailed router ended with 0 markers.
+The top level of run `make-signoff-3` (commit 47466d6): eight partitions in
+two rows around the spine of top logic, request and return pins on the west
+edge, APB and scan pins at the south edge of the middle channel, clock at the
+southwest corner. The detailed router ended with 0 markers.
 
 ## Targets and results
 
-The design is **not signed off**. Top figures come from run `top-signoff-7`
-(scripts of commit bf9df39; the commit after the run merged repeated code in
-the clock tree and ECO stages, and gave the same reports on that run's
-databases) and partition figures from run `make-signoff-2`
-unless a row names another run.
+The design is **not signed off**. Figures come from run `make-signoff-3`
+(`runs/make_signoff_3.rst`), one `make signoff` at commit 47466d6 that rebuilt
+both levels and ran every check, unless a row names another run.
 
-- Partition: SIGNOFF PASS again after a rebuild from an empty folder in run
-  `make-signoff-2` (`runs/make_signoff_2.rst`), in which one `make signoff`
-  ran end to end (2 h 55 min); its views now table each setup and hold check
-  over the input slew.
-- Top, run `top-signoff-7` (`runs/top_signoff_7.rst`): register trees by
-  partition column, a buffer at each partition clock pin and the trunk nets on
-  M6 and M7. Slack passes in every mode at both corners (setup +12.3 ps, hold
-  +15.6 ps at FF), and clocks (worst port register 55.1 ps from the mean at
-  FF, limit 62.5 ps) and electrical now pass, so their pending rows are gone.
-  Open is the lvs `wells` item (`tool:` row, `make check-wells` stands in).
-  A second whole run with `--record` on the same layout, with the two rows
-  removed, read `SIGNOFF FAIL atu: 28 passed; failed: record; open: lvs`,
-  record failing only on its own stale pending row, now removed; its figures
-  are in `runs/signoff.csv` (`runs/excerpts/top_signoff_7_record.txt`). drc passes (337 of 1,682 windows). The first whole run read
-  `SIGNOFF FAIL atu: 26 passed; failed: clocks, electrical; open: lvs,
-  record`, the two failures only on their stale pending rows.
-- Own checks: flat timing meets setup and hold everywhere and fails on its
-  clock line: insertion 647.2 ps at SS against 595 ps (741.6 ps in run
-  `top-signoff-6`), skew 90.0 ps at SS (meets 100 ps) and 127.2 ps at FF
-  (fails); own IR at 1.25 times the FP32-add load VSS 2.271% against
-  2.25%; the top's scan shift through 16 chains passes; the top is 49% over its size estimate. Every
-  miss is in `signoff/pending`. Table rows below that name older runs were
-  not measured again.
+- Partition: SIGNOFF PASS (28 passed) with its clock tree in SLVT; its
+  registers' late clock latency at SS is 151.3 ps mean and 167.7 ps max
+  (177.4 and 194.9 ps before).
+- Top: `SIGNOFF FAIL atu: 27 passed; failed: ir, record; open: lvs`. ir
+  reads 1.8177% on VSS against 1.8% at the south end of the middle channel
+  (`atu:ir` row). record failed on the cell area and power that the new
+  clock trees moved; partial runs with `--record` on the same layout wrote
+  them to `runs/signoff.csv`, and no whole run has checked them since. lvs is
+  open on the `wells` item (`tool:` row, `make check-wells` stands in).
+  Slack, clocks, electrical, drc and the rest pass
+  (`runs/excerpts/make_signoff_3_top.txt`).
+- Own checks: flat timing meets setup (+10.7 ps) and hold (+4.8 ps) in every
+  mode and corner and fails on its clock line: insertion 617.0 ps at SS
+  against 595 ps (647.2 ps in run `top-signoff-7`), skew 112.4 ps at SS
+  (fails) and 93.4 ps at FF (meets, 127.2 ps before). Own IR at 1.25 times
+  the FP32-add load reads VSS 2.300% against 2.25%. Scan shift, SLVT, n-well
+  taps, both floorplan checks and the four-state simulation pass. Every miss
+  is in `signoff/pending`. Table rows that name older runs were not measured
+  again.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, partition | 1.25 ns, slack >= 0 | +5.0 ps (sign-off, all modes) | `make-signoff-2` |
-| Hold at SS and FF, partition | >= 0 | +5.8 ps (sign-off, all modes and corners) | `make-signoff-2` |
-| Core clock, top | 1.25 ns | sign-off: setup +12.3 ps at SS, hold +15.6 ps at FF, every mode | `top-signoff-7` |
+| Core clock, setup at SS, partition | 1.25 ns, slack >= 0 | +16.6 ps (sign-off, all modes) | `make-signoff-3` |
+| Hold at SS and FF, partition | >= 0 | +4.8 ps (sign-off, all modes and corners) | `make-signoff-3` |
+| Core clock, top | 1.25 ns | sign-off: setup +10.7 ps at SS, hold +20.4 ps at FF, every mode | `make-signoff-3` |
 | Throughput, FP32-add power virus | >= 8 lane-atomics a cycle | 8.000 | bench `workload` |
 | Throughput, alternating FP32 and integer add | >= 8 | 8.000 | bench `stride` |
 | Return latency, no bank conflict | <= 14 cycles | 11 (compare-and-swap from its first beat), 10 one-beat | bench `latency` |
 | 16 non-returning lanes on one word | ceil(16/N) passes | 8 passes at N = 2 | bench `same_word` |
-| Partition size | about 27,000 cells | 25,855 synthesized, 29,843 placed and routed | `make-signoff-2` |
-| Top size | about 16,000 cells of its own | 23,913 synthesized, 50,545 routed (open: `top_size`) | `top-signoff-7` |
-| Whole design | about 232,000 cells as placed | 289,289 (top and eight partitions) | `make check-slvt`, `top-signoff-7` |
-| SLVT share | <= 25% of cells | partition 2.03%, top 7.35%, whole design 2.96% | `make check-slvt`, as above |
+| Partition size | about 27,000 cells | 25,855 synthesized, 29,720 placed and routed | `make check-slvt`, `make-signoff-3` |
+| Top size | about 16,000 cells of its own | 23,913 synthesized, 48,188 routed (open: `top_size`) | `make-signoff-3` |
+| Whole design | about 232,000 cells as placed | 285,948 (top and eight partitions) | `make check-slvt`, `make-signoff-3` |
+| SLVT share | <= 25% of cells | partition 2.57%, top 9.47%, whole design 3.73% | `make check-slvt`, as above |
 | Partition utilization | 54% | 54.2% at the floorplan, 57.8% routed | `make-signoff-1` |
-| Top channels | <= 12 um | 11.664 um (`top-signoff-4`); the check passes on the placement of runs `top-signoff-6` and `top-signoff-7` (the same placement) and in the CI dry run at dffb822 | `make check-top-floorplan` |
-| Port budgets, modes | req 0.5 ns, ret 0.625 ns, APB 4.0 ns, scan 5.0 ns; func, shift, mbist | partition: met in all modes in sign-off; top: slack passes in all modes | partition `make-signoff-2`, top `top-signoff-7` |
-| Clock skew, insertion | <= 100 ps; <= 595 ps from the corner pin | partition 41.1 ps, 202.7 ps (`make-signoff-1`); flat over both levels from the clk pin, extracted: skew 90.0 ps (SS, meets) and 127.2 ps (FF), insertion 647.2 ps at SS (open: `top_skew`) | `make check-flat-timing` on `top-signoff-7` |
-| Static IR drop, partition | 0.6% at the workload (sign-off); 0.75% at 1.25 x the worse virus load (own check) | sign-off passes; 0.424% (own check, FP32-add load, VSS) | `make-signoff-2` |
-| Static IR drop, top | 1.8% (sign-off); 2.25% at 1.25 x (own check) | sign-off: passes on both rails; own check at 1.25 x the FP32-add load: VDD 1.986%, VSS 2.271% (open: `top_ir`); March C- VDD 1.629%, VSS 1.886% | `top-signoff-7` |
-| Routing DRC | 0 markers, decks clean | partition 0, drc and lvs pass (`make-signoff-2`); top: 0 router markers, routing and drc pass (337 of 1,682 windows), lvs no shorts or opens, `wells` item open on tapped n-wells inside `u_partition_7` (`tool:` row), own n-well check passes | `top-signoff-7` |
+| Top channels | <= 12 um | 11.664 um (`top-signoff-4`); the check passes on the placement of run `make-signoff-3` and in the CI dry run at 47466d6 | `make check-top-floorplan` |
+| Port budgets, modes | req 0.5 ns, ret 0.625 ns, APB 4.0 ns, scan 5.0 ns; func, shift, mbist | partition: met in all modes in sign-off; top: slack passes in all modes | `make-signoff-3` |
+| Clock skew, insertion | <= 100 ps; <= 595 ps from the corner pin | flat over both levels from the clk pin, extracted: skew 112.4 ps at SS (fails) and 93.4 ps at FF (meets), insertion 617.0 ps at SS (open: `top_skew`); partitions' registers 504.5 to 559.0 ps at SS | `make check-flat-timing` on `make-signoff-3` |
+| Static IR drop, partition | 0.6% at the workload (sign-off); 0.75% at 1.25 x the worse virus load (own check) | sign-off passes; 0.453% (own check, FP32-add load, VSS) | `make-signoff-3` |
+| Static IR drop, top | 1.8% (sign-off); 2.25% at 1.25 x (own check) | sign-off: VSS 1.8177% (open: `atu:ir`), VDD passes; own check at 1.25 x the FP32-add load: VDD 2.171%, VSS 2.300% (open: `top_ir`); March C- VDD 1.814%, VSS 1.914% | `make-signoff-3` |
+| Routing DRC | 0 markers, decks clean | partition 0, drc and lvs pass; top: 0 router markers, routing and drc pass, lvs no shorts or opens, `wells` item open on tapped n-wells inside `u_partition_7` (`tool:` row), own n-well check passes | `make-signoff-3` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 86.7% and 75.0% | `make-signoff-1` |
 
 ## Status
@@ -84,8 +78,9 @@ Closed:
 - The top-level testbench: 12 runs pass on the RTL and on the partition's
   synthesized and routed netlists; coverage and mutants run in CI.
 - Constraints by mode (func, shift, mbist) at both levels.
-- The partition, signed off (SIGNOFF PASS, `runs/partition_final_2.rst`, and
-  again after a rebuild from an empty folder, `runs/make_signoff_1.rst`), with
+- The partition, signed off (SIGNOFF PASS, `runs/partition_final_2.rst`,
+  again after a rebuild from an empty folder, `runs/make_signoff_1.rst`, and
+  with its clock tree in SLVT, `runs/make_signoff_3.rst`), with
   its hand-off views: LEF, Liberty for each corner written one corner a session
   from an SDC without a driving cell, with each setup and hold check tabled
   over the input pin's slew and a 320 ps max_transition on data inputs
@@ -99,13 +94,15 @@ Closed:
   `top-signoff-4` these pass again but for routing and drc (see below), and
   so do setup in every mode and the port registers' window in the clocks
   check.
-- The top's sign-off checks on the layout of run `top-signoff-7`
-  (`runs/excerpts/top_signoff_7.txt`): every check passes but lvs, whose
-  `wells` item is a `tool:` row; clocks, electrical and record failed there
-  only on pending rows that no longer applied, which are now removed.
+- The top's sign-off checks on the layout of run `make-signoff-3`
+  (`runs/excerpts/make_signoff_3_top.txt`): every check passes but ir (see
+  below), record, whose moved figures were then recorded, and lvs, whose
+  `wells` item is a `tool:` row.
 - The top's scan shift through its 16 chains (34,024 flops, 2,395 shifts)
-  passes on the layouts of runs `top-signoff-4` and `top-signoff-7`, as does
-  its floorplan check.
+  passes on the layouts of runs `top-signoff-4`, `top-signoff-7` and
+  `make-signoff-3`, as does its floorplan check.
+- The floorplan stage places the pclk pin in the middle of the south row, clear
+  of the partitions.
 - The project's own checks, each seen to fail on its bad input: floorplan and
   scan targets of both levels, four-state simulation, scan shift through the
   partition's chains and through the top's 16 chains, SLVT share, static IR
@@ -113,22 +110,18 @@ Closed:
   insertion delay across the hierarchy, and the top's n-well taps. Their
   figures stand in the table above or in `signoff/pending`.
 
-Open (each in `signoff/pending`, figures of run `top-signoff-7` unless named):
+Open (each in `signoff/pending`, figures of run `make-signoff-3`):
 
-- Top clock tree, flat: insertion 647.2 ps at SS against 595 ps, with the
-  west partitions 29 ps behind the east ones; skew 90.0 ps at SS meets 100 ps,
-  127.2 ps at FF does not, since the partitions' registers lag the top's at
-  FF (the balance is made at SS). The flat timing check fails on that line
-  only.
-- Top IR, own check at 1.25 times the FP32-add load: VSS 2.271% against
-  2.25% (the same in runs `make-signoff-2`, `top-signoff-6` and
-  `top-signoff-7`), hottest west of the spine's second straps and in the
-  die's southeast corner.
+- Top clock tree, flat: insertion 617.0 ps at SS against 595 ps and skew
+  112.4 ps at SS, both from the compare gate's tree (one register behind a
+  slew buffer at 617.0 ps, 61 more from 595.0 to 600.1 ps) while the
+  partitions' registers end at 559.0 ps; skew at FF meets (93.4 ps). The
+  flat timing check fails on that line only.
+- Top IR: sign-off's ir reads VSS 1.8177% against 1.8%, and the own check at
+  1.25 times the FP32-add load VSS 2.300% against 2.25%, both at the south end
+  of the middle channel, which has no M6 strap.
 - Top lvs: the `wells` item flags tapped n-wells inside `u_partition_7`; a
   `tool:` row, with `make check-wells` standing in.
-- The routing stage moves the pclk pin three M7 tracks east, clear of
-  `u_partition_2` (it trades places with `prdata[0]`); the floorplan stage
-  should place it there in its next run.
 - The top is 49% over its size estimate, and the locked planned
   sizes are twice the requirements' estimates.
 
@@ -151,7 +144,7 @@ line `N passed, M failed`.
 | `make top-place` | `atu` from RTL and the partition abstract to a placed database |
 | `make top-final TOP_VIEWS=build/atu_partition/views` | the top's scan chains, clock tree, routing and GDS on the routed partition's views (`TOP_ROUTE_ITERATIONS=N` stops the router early and keeps its markers) |
 | `make top-eco TOP_VIEWS=build/atu_partition/views` | threshold-voltage swaps for setup and slew on the detailed route, with no new routing; the final stage reads its database |
-| `make signoff` | every level to GDS, then `signoff run` on each and the project's own checks in three tracks side by side; outside CI (run end to end in one invocation in run `make-signoff-2`: 2 h 55 min from an empty folder) |
+| `make signoff` | every level to GDS, then `signoff run` on each and the project's own checks in three tracks side by side; outside CI (run end to end in one invocation in runs `make-signoff-2`, 2 h 55 min from an empty folder, and `make-signoff-3`, 3 h 9 min from the partition's scan stage and the top's synthesis) |
 | `make ir-partition`, `make ir-top` | static IR drop of each routed level at 1.25 times both virus loads, with maps |
 | `make check-floorplan`, `make check-top-floorplan` | floorplan and scan targets of the placed levels |
 | `make check-four-state` | four-state Icarus simulation: no control output unknown after reset |
