@@ -234,7 +234,8 @@ three kinds of buffer at the centre:
 
 The tree builder makes each gated tree below its gate. A tree buffer that
 drives more than 12 buffers gets a clone, which takes the farther half of them.
-Every buffer of the trunk and the trees is SLVT, here and in the partitions.
+Every buffer of the trunk and the trees is SLVT, here and in the partitions,
+but for the delay buffers below.
 The trunk and the partition tree are routed on M6 and M7 with twice the default
 spacing.
 
@@ -242,8 +243,8 @@ After the trees are built, each register root, each gated tree, the port
 registers and the partitions form a group. A partition's registers count from
 its clock pin plus the latency that comes with its views (the mean late
 arrival at its registers, written with each corner's Liberty). Each group's
-mean late arrival at the slow corner is brought to the latest group's by BUFx2
-delay buffers at the group's root. Fed from the tap, the register groups arrive
+mean late arrival at the slow corner is brought to the latest group's by LVT
+BUFx2 delay buffers at the group's root. Fed from the tap, the register groups arrive
 close to the partitions' registers, so few delay buffers are needed. Delay
 buffers shrink more from SS to FF than the partitions' trees do, and long
 chains of them had made the gated registers early at FF.

@@ -133,8 +133,15 @@ so the record check has not been seen to pass on this layout.
 Next
 ----
 
-- Clock: count every load in the clone step; give the gate feed a BUFx24 and
-  the register feeds repeaters, so that the top's registers can be balanced
-  to the partitions', which now end at 559.0 ps.
+- Clock: the clock tree stage estimated the compare gate's registers at up
+  to 556.8 ps (placement parasitics, clock wires as M6), and extracted they
+  reach 600.1 ps; the partitions' pins were estimated within about 10 ps. The
+  feeds' path must be estimated better before the tree is judged there. In a
+  scratch rerun of the stage on this run's scan database (which gave the same
+  balance report), counting every load in the clone step and a BUFx24 gate
+  feed took ``group_compare[508]`` off the wide buffer but left the
+  estimated late end at 577 ps. Give the register feeds repeaters, so that
+  the top's registers can be balanced to the partitions', which now end at
+  559.0 ps.
 - IR: M6 straps in the channels, joined to the M3 and M7 straps there, as
   the spine's west end has.
