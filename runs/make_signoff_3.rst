@@ -143,5 +143,11 @@ Next
   estimated late end at 577 ps. Give the register feeds repeaters, so that
   the top's registers can be balanced to the partitions', which now end at
   559.0 ps.
-- IR: M6 straps in the channels, joined to the M3 and M7 straps there, as
-  the spine's west end has.
+- IR: M6 straps in the channels, joined to the M3 and M7 straps there. As a
+  what-if on this run's final database (an ad hoc script, not part of the
+  flow, loaded through the IR script's edit hook), 15 such straps of 0.288 um
+  with 82 single-cut vias took the own check at 1.25 times the FP32-add load
+  to VDD 1.557% and VSS 2.129%, the middle channel's south end from 16.1 to
+  9.6 mV; the worst VSS point is then ``clock_trunk_0`` at the spine's west
+  end (14.9 mV). The straps were not checked against the signal wires, so
+  the pdn stage must place them before routing.
