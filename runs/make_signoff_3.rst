@@ -128,7 +128,15 @@ simulation pass; the partition's own IR is 0.453% (VSS) against 0.75%.
 The layout picture is ``images/top_route_11.png``.
 
 Not run: a whole sign-off run with ``--record`` after the two partial ones,
-so the record check has not been seen to pass on this layout.
+so the record check has not been seen to pass on this layout. The balance's
+take-back of overshooting delay buffers did not fire in this run, so that path
+of the clock tree stage has not run yet.
+
+After the run, a commit merged the two centroid loops of the clock tree stage
+into one procedure. The stage, run up to its balance on this run's scan
+database in a scratch folder (4 threads), wrote the same balance report as
+this run and the same log and clock arrivals as the same scratch run before
+the change.
 
 Next
 ----

@@ -217,15 +217,18 @@ foreach half {west east} {
 # The port registers hang on a root of their own at their centroid, fed like the other registers of its half. On
 # the layout of run top-signoff-7 the centroid lies at (151.6, 159.9) um, 138 um west of the centre where the
 # root had stood.
-set sum_x 0.0
-set sum_y 0.0
-foreach iterm $port_sinks {
-  lassign [$iterm getAvgXY] found x y
-  set sum_x [expr {$sum_x + $x}]
-  set sum_y [expr {$sum_y + $y}]
+proc centroid {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
-set port_x [expr {$sum_x / [llength $port_sinks]}]
-set port_y [expr {$sum_y / [llength $port_sinks]}]
+
+lassign [centroid $port_sinks] port_x port_y
 set port_root [clock_buffer $block $trunk_buffer clock_port_registers \
   [dict get $feed_nets [expr {$port_x < $centre_x ? "west" : "east"}]] $port_x $port_y]
 foreach iterm $port_sinks {
@@ -273,15 +276,8 @@ foreach iterm $gate_pins {
   dict lappend half_gates [expr {$x < $centre_x ? "west" : "east"}] $iterm
 }
 dict for {half pins} $half_gates {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $pins {
-    lassign [$iterm getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
   set gate_net [clock_buffer $block BUFx12_ASAP7_75t_SL clock_gates_$half [dict get $feed_nets $half] \
-    [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+    {*}[centroid $pins]]
   foreach iterm $pins {
     $iterm connect $gate_net
   }

@@ -19,7 +19,9 @@ southwest corner. The detailed router ended with 0 markers.
 
 The design is **not signed off**. Figures come from run `make-signoff-3`
 (`runs/make_signoff_3.rst`), one `make signoff` at commit 47466d6 that rebuilt
-both levels and ran every check, unless a row names another run.
+both levels and ran every check, unless a row names another run. The flow
+scripts changed since only by a merge of repeated code in the top's clock tree
+stage, which wrote the same balance report on that run's database.
 
 - Partition: SIGNOFF PASS (28 passed) with its clock tree in SLVT; its
   registers' late clock latency at SS is 151.3 ps mean and 167.7 ps max
