@@ -25,7 +25,7 @@ stage, which wrote the same balance report on that run's database.
 
 - Partition: SIGNOFF PASS (28 passed) with its clock tree in SLVT; its
   registers' late clock latency at SS is 151.3 ps mean and 167.7 ps max
-  (177.4 and 194.9 ps before).
+  (177.4 and 194.9 ps in run `make-signoff-2`).
 - Top: `SIGNOFF FAIL atu: 27 passed; failed: ir, record; open: lvs`. ir
   reads 1.8177% on VSS against 1.8% at the south end of the middle channel
   (`atu:ir` row). record failed on the cell area and power that the new
@@ -37,7 +37,7 @@ stage, which wrote the same balance report on that run's database.
 - Own checks: flat timing meets setup (+10.7 ps) and hold (+4.8 ps) in every
   mode and corner and fails on its clock line: insertion 617.0 ps at SS
   against 595 ps (647.2 ps in run `top-signoff-7`), skew 112.4 ps at SS
-  (fails) and 93.4 ps at FF (meets, 127.2 ps before). Own IR at 1.25 times
+  (fails) and 93.4 ps at FF (meets, 127.2 ps in run `top-signoff-7`). Own IR at 1.25 times
   the FP32-add load reads VSS 2.300% against 2.25%. Scan shift, SLVT, n-well
   taps, both floorplan checks and the four-state simulation pass. Every miss
   is in `signoff/pending`. Table rows that name older runs were not measured
