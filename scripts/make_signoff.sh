@@ -10,10 +10,15 @@ mkdir -p $log_dir
 source scripts/steps.sh
 
 # A sign-off step passes only on SIGNOFF PASS. OPEN, with misses on the pending list, is still work to do.
+# With SIGNOFF_RECORD=1 both runs write their figures to runs/signoff.csv, for a layout change that moves them.
+record=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
 signoff_pass() {
   local cores=$1
   shift
-  signoff run "$@" -j "$cores" | tee /dev/stderr | tail -n 1 | grep -q "^SIGNOFF PASS"
+  signoff run "$@" "${record[@]}" -j "$cores" | tee /dev/stderr | tail -n 1 | grep -q "^SIGNOFF PASS"
 }
 
 # A track is a list of steps that runs in the background; its counts are written for the summary.

@@ -275,13 +275,68 @@ foreach iterm $gate_pins {
   lassign [$iterm getAvgXY] found x y
   dict lappend half_gates [expr {$x < $centre_x ? "west" : "east"}] $iterm
 }
+# The gate feed is a BUFx24: the BUFx12 of run make-signoff-3 took 44.5 ps at SS to its five gates, flat and
+# extracted.
+set gate_feed_nets {}
 dict for {half pins} $half_gates {
-  set gate_net [clock_buffer $block BUFx12_ASAP7_75t_SL clock_gates_$half [dict get $feed_nets $half] \
+  set gate_net [clock_buffer $block $trunk_buffer clock_gates_$half [dict get $feed_nets $half] \
     {*}[centroid $pins]]
   foreach iterm $pins {
     $iterm connect $gate_net
   }
+  lappend gate_feed_nets $gate_net
   puts "gate feed $half: [llength $pins] clock gates"
+}
+
+# FEED REPEATERS
+# On the layout of run make-signoff-3, the west feed drove the register roots, the port root and the gate feed
+# 60 to 230 um west of the centre. The tree builder's repair gave it a BUFx16f (wire43447) 103 um out, whose net
+# ran 126 um further west on M4 without the trunk's spacing: extracted, its far end saw 141 ps of slew and
+# 46.3 ps of wire delay at SS, where this stage had estimated 67 ps and 20.6 ps, and the gated trees and the
+# registers fed through it arrived 36 to 45 ps later than this stage's balance had put them (flat, extracted),
+# while the groups fed from the centre and the partitions' clock pins came out within 15 ps of it. So a feed
+# whose farthest load stands more than feed_reach away gets a BUFx24 repeater on the centre line, halfway to
+# that load; the loads nearer the repeater than the feed move to it. Feeds, repeaters and gate feeds get the
+# trunk's spacing.
+set feed_reach 120.0             ;# um
+proc distance {a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+set feed_wide_nets $gate_feed_nets
+dict for {half feed} $feed_nets {
+  lappend feed_wide_nets $feed
+  set driver [lrange [[$feed getFirstOutput] getAvgXY] 1 2]
+  set loads {}
+  set far {}
+  foreach iterm [$feed getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set point [lrange [$iterm getAvgXY] 1 2]
+    lappend loads [list $iterm $point]
+    if {$far eq "" || [distance $point $driver] > [distance $far $driver]} {
+      set far $point
+    }
+  }
+  if {$far eq "" || [distance $far $driver] <= $feed_reach * $dbu} continue
+  set repeater_point [list [expr {([lindex $driver 0] + [lindex $far 0]) / 2.0}] $centre_y]
+  set repeater_net [clock_buffer $block $trunk_buffer clock_registers_${half}_repeater $feed {*}$repeater_point]
+  set moved 0
+  foreach load $loads {
+    lassign $load iterm point
+    if {[distance $point $repeater_point] < [distance $point $driver]} {
+      $iterm disconnect
+      $iterm connect $repeater_net
+      incr moved
+    }
+  }
+  lappend feed_wide_nets $repeater_net
+  puts [format "feed %s: repeater at (%.1f, %.1f) um drives %d of its %d loads, the farthest %.1f um from the feed" \
+    $half [expr {[lindex $repeater_point 0] / $dbu}] [expr {[lindex $repeater_point 1] / $dbu}] $moved [llength $loads] \
+    [expr {[distance $far $driver] / $dbu}]]
+}
+foreach net $feed_wide_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
 # Tree buffers are legalized ahead of the register tree, so that its roots sit where they stay.
@@ -322,7 +377,10 @@ split_spread_leaves 25.0
 # WIDE DRIVERS
 # The tree builder splits sinks up to 90:10, which left one buffer of the port registers' tree driving 29 leaf
 # buffers and 78 fF with 64 ps of slew at SS, and its leaves the tree's late end (trial on the layout of run
-# top-signoff-7). A buffer that drives more than 12 buffers gets a clone for the farther half of them.
+# top-signoff-7). A buffer that drives more than 12 loads gets a clone for the farther half of them. Loads had
+# counted only if they were buffers: on the layout of run make-signoff-3, clkbuf_2_2_0 of the compare gate's tree
+# drove 12 leaf buffers, a dummy load and u_group/group_compare[508], whose clock pin then arrived last of all
+# registers (617.0 ps at SS, flat and extracted), behind a slew buffer that the routing stage had given it.
 clone_wide_drivers 12
 detailed_placement
 

@@ -69,7 +69,7 @@ proc split_spread_leaves {reach} {
   return $added
 }
 
-# Clones the tree's buffers that drive more than limit buffers: the clone takes the driver's input, stands at the
+# Clones the tree's buffers that drive more than limit loads: the clone takes the driver's input, stands at the
 # centroid of the loads on the far side of the median along their longer extent, and drives those. Returns the
 # number of clones and puts each one.
 proc clone_wide_drivers {limit} {
@@ -80,11 +80,14 @@ proc clone_wide_drivers {limit} {
     if {![string match clknet_* [$net getName]]} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
+    # Every load counts, buffers and clock pins alike, but for the tree builder's dummy loads (cells without an
+    # output net), which stay with the driver.
     set loads {}
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        lappend loads $iterm
-      }
+      if {![$iterm isInputSignal]} continue
+      set output [[$iterm getInst] getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] eq "NULL"} continue
+      lappend loads $iterm
     }
     if {[llength $loads] <= $limit} continue
     set points [lmap iterm $loads {list $iterm {*}[lrange [$iterm getAvgXY] 1 2]}]
@@ -123,9 +126,9 @@ proc clone_wide_drivers {limit} {
     }
     $clone setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
     $clone setPlacementStatus PLACED
-    puts [format "%s (%s) takes %d of the %d buffers that %s drives" $name [$master getName] [llength $far] \
+    puts [format "%s (%s) takes %d of the %d loads that %s drives" $name [$master getName] [llength $far] \
       [llength $loads] [$instance getName]]
   }
-  puts "wide drivers: $added clones for drivers of over $limit buffers"
+  puts "wide drivers: $added clones for drivers of over $limit loads"
   return $added
 }

@@ -183,6 +183,165 @@ if {!$west_added || !$west_vias || !$west_rectangles} {
   error "no M6 strap added at the spine's west end"
 }
 
+# MIDDLE CHANNEL
+# Of the gaps between the partitions of a row and the core's edges, only the south row's middle channel holds
+# rows (see the floorplan stage), and its rails reached M7 only through one M3 strap of each net, which runs up
+# to the spine's M6 straps. On the layout of run make-signoff-3, sign-off's ir check read its worst VSS drop
+# (1.8177% against 1.8%) at (287.8, 10.5) um, the channel's south end, 90 um from the spine's nearest M6 strap.
+# A what-if on that run's final database with 15 M6 straps in the channels took the own IR check at 1.25 times
+# the FP32-add load from VSS 2.300% to 2.129%. So every gap that holds rails of a net gets M6 straps of that net
+# at the spine's pitch across its width, less gap_margin on each side. Each new strap takes copies of the via
+# stacks (M3 to M6, M6 to M7) and the M4 and M5 rectangles of the spine's lowest strap of its net, moved by a
+# whole number of pitches, where they stand in the gap and the M3 or M7 strap they land on runs through the new
+# strap. A strap that would not reach both an M3 and an M7 strap is left out.
+set gap_margin 1.0
+set m1 [$tech findLayer M1]
+set m3 [$tech findLayer M3]
+set m7 [$tech findLayer M7]
+set pitch_dbu [ord::microns_to_dbu $spine_strap_pitch]
+set margin_dbu [ord::microns_to_dbu $gap_margin]
+# The gaps: x extents between the core's edges and the partitions of each row, with the row's y extent.
+set rows [dict create]
+foreach instance [$block getInsts] {
+  if {![[$instance getMaster] isBlock]} continue
+  set box [$instance getBBox]
+  dict lappend rows [list [$box yMin] [$box yMax]] [list [$box xMin] [$box xMax]]
+}
+set gaps {}
+dict for {row spans} $rows {
+  lassign $row row_low row_high
+  set edge [$core xMin]
+  foreach span [lsort -integer -index 0 $spans] {
+    lappend gaps [list $edge [lindex $span 0] $row_low $row_high]
+    set edge [lindex $span 1]
+  }
+  lappend gaps [list $edge [$core xMax] $row_low $row_high]
+}
+if {[llength $gaps] != 10} {
+  error "expected 10 gaps between the partitions and the core's edges, found [llength $gaps]"
+}
+# Whether a vertical strap on layer covers the point (x, y).
+proc covered {vertical layer x y} {
+  foreach strap $vertical {
+    lassign $strap strap_layer x0 x1 y0 y1
+    if {$strap_layer eq $layer && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+set gap_straps 0
+set gap_vias 0
+set gap_rectangles 0
+set railed_gaps 0
+foreach net_name {VDD VSS} {
+  set wire [lindex [[$block findNet $net_name] getSWires] 0]
+  set boxes [$wire getWires]
+  # The spine's lowest strap of this net, the net's M3 and M7 straps, and its M1 rails.
+  set source_low {}
+  set vertical {}
+  set rails {}
+  foreach box $boxes {
+    if {[$box isVia]} continue
+    set layer [$box getTechLayer]
+    if {$layer eq $m6 && [$box yMin] >= $spine_bottom_dbu && [$box yMax] <= $spine_top_dbu} {
+      if {$source_low eq "" || [$box yMin] < $source_low} {
+        set source_low [$box yMin]
+        set source_high [$box yMax]
+      }
+    } elseif {($layer eq $m3 || $layer eq $m7) && [$box xMax] - [$box xMin] < [$box yMax] - [$box yMin]} {
+      lappend vertical [list $layer [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    } elseif {$layer eq $m1} {
+      lappend rails [list [$box xMin] [$box xMax] [$box yMin]]
+    }
+  }
+  if {$source_low eq ""} {
+    error "no spine M6 strap of $net_name"
+  }
+  foreach gap $gaps {
+    lassign $gap gap_left gap_right row_low row_high
+    set left [expr {$gap_left + $margin_dbu}]
+    set right [expr {$gap_right - $margin_dbu}]
+    set railed 0
+    foreach rail $rails {
+      lassign $rail x0 x1 y
+      if {$x1 > $left && $x0 < $right && $y > $row_low && $y < $row_high} {
+        set railed 1
+        break
+      }
+    }
+    if {!$railed} continue
+    incr railed_gaps
+    # The source strap's stack: vias and M4 and M5 rectangles across it inside the gap.
+    set stack {}
+    foreach box $boxes {
+      if {[$box isVia]} {
+        lassign [$box getViaXY] x y
+      } elseif {[lsearch -exact $stack_layers [$box getTechLayer]] >= 0} {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      } else {
+        continue
+      }
+      if {$y < $source_low || $y > $source_high || [$box xMin] < $left || [$box xMax] > $right} continue
+      lappend stack $box
+    }
+    set first [expr {int(ceil(double($row_low + $margin_dbu - $source_low) / $pitch_dbu))}]
+    set last [expr {int(floor(double($row_high - $margin_dbu - $source_high) / $pitch_dbu))}]
+    for {set k $first} {$k <= $last} {incr k} {
+      set shift [expr {$k * $pitch_dbu}]
+      set low [expr {$source_low + $shift}]
+      set high [expr {$source_high + $shift}]
+      set centre [expr {($low + $high) / 2}]
+      # The copies that land, and whether they reach M3 and M7.
+      set copies {}
+      set to_m3 0
+      set to_m7 0
+      foreach box $stack {
+        if {![$box isVia]} {
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          if {[covered $vertical $m3 $x $centre]} {
+            lappend copies $box
+          }
+          continue
+        }
+        lassign [$box getViaXY] x y
+        set block_via [$box getBlockVia]
+        set via [expr {$block_via ne "NULL" ? $block_via : [$box getTechVia]}]
+        if {[$via getTopLayer] eq $m7} {
+          if {[covered $vertical $m7 $x $centre]} {
+            lappend copies $box
+            set to_m7 1
+          }
+        } elseif {[covered $vertical $m3 $x $centre]} {
+          lappend copies $box
+          set to_m3 1
+        }
+      }
+      if {!$to_m3 || !$to_m7} continue
+      odb::dbSBox_create $wire $m6 $left $low $right $high STRIPE
+      incr gap_straps
+      foreach box $copies {
+        if {![$box isVia]} {
+          odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [expr {[$box yMin] + $shift}] \
+            [$box xMax] [expr {[$box yMax] + $shift}] STRIPE
+          incr gap_rectangles
+          continue
+        }
+        lassign [$box getViaXY] x y
+        set block_via [$box getBlockVia]
+        set via [expr {$block_via ne "NULL" ? $block_via : [$box getTechVia]}]
+        odb::dbSBox_create $wire $via $x [expr {$y + $shift}] STRIPE
+        incr gap_vias
+      }
+    }
+  }
+}
+puts "gaps with rails: $railed_gaps (of both nets); $gap_straps M6 straps, $gap_vias vias and $gap_rectangles M4 and M5 rectangles added"
+if {!$gap_straps || !$gap_vias || !$gap_rectangles} {
+  error "no M6 strap added in the gaps between the partitions"
+}
+
 # BUMPS
 # Bumps sit on the 50 um grid from (bump_first_x, bump_first_y), VDD and VSS alternating in a checkerboard. Each
 # becomes a pin on its own net's M9 strap, as long as the 16 um pad above it and cut to the strap's ends.
