@@ -227,17 +227,20 @@ three kinds of buffer at the centre:
   every pin sees the same wire length.
 - A register feed for each half. It drives a register root beside each of the
   half's columns, from which the tree builder makes the tree of the ungated
-  registers nearest that column, and a buffer at the centroid of the half's
+  registers nearest that column, and a BUFx24 at the centroid of the half's
   clock gates.
 - The root of the port registers (those on the request and return ports and
   behind rst_n), which stands at their centroid on its half's feed.
 
-The tree builder makes each gated tree below its gate. A tree buffer that
-drives more than 12 buffers gets a clone, which takes the farther half of them.
+A feed whose farthest load stands more than 120 um away gets a BUFx24 repeater
+on the centre line halfway to that load, and the loads nearer the repeater move
+to it. The tree builder makes each gated tree below its gate. A tree buffer that
+drives more than 12 loads gets a clone, which takes the farther half of them.
 Every buffer of the trunk and the trees is SLVT, here and in the partitions,
 but for the delay buffers below.
-The trunk and the partition tree are routed on M6 and M7 with twice the default
-spacing.
+The trunk, the partition tree, the feeds, their repeaters and the gate feeds
+are routed with twice the default spacing, and the nets among them that drive
+no clock pin on M6 and M7.
 
 After the trees are built, each register root, each gated tree, the port
 registers and the partitions form a group. A partition's registers count from
@@ -295,6 +298,13 @@ power is the sum of its sign-off power table, and for March C- the sum of the
 table that the partition's own check writes, with its four macros at 3 mW each.
 Because the spread is even, a hot spot inside a partition, such as its macros
 during March C-, does not show at the top.
+
+The top's rails reach M7 through M3 straps every 5.4 um and M6 straps in the
+spine, every 10.8 um and every 5.4 um at its west end, where the request
+buffer and the clock trunk draw most. The south row's middle channel, the one
+gap between partitions that holds rows, gets M6 straps of its own every
+10.8 um, tied to its M3 and M7 straps, so that its cells do not draw through
+90 um of M3 strap up to the spine.
 
 Timing
 ------

@@ -313,5 +313,9 @@ Records:
   ``make signoff`` with SLVT clock trees, register feeds at the trunk tap and
   the bump grid centred on the die: flat skew at FF met, insertion 617.0 ps,
   the middle channel's south end the new IR hot spot
+- ``make_signoff_4.rst``: the top from its pdn stage with M6 straps in the
+  middle channel, repeaters on the register feeds and clones counting every
+  load: flat skew and insertion met at both corners, IR passes, slew over the
+  limit on two wide nets
 
 Short report excerpts of the newest runs are in ``excerpts/``.
