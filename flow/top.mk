@@ -153,7 +153,7 @@ $(TOP_BUILD)/route/5_0_shift_hold.odb: $(TOP_BUILD)/stamps/shift_hold
 # Global routing and its repair end on a database of their own, so that detailed routing can start again
 # from it.
 $(TOP_BUILD)/stamps/route: $(TOP_BUILD)/route/5_0_shift_hold.odb top-force
-	scripts/stamp.sh $@ $< flow/top/route.tcl flow/top/layers.tcl flow/top/route_setup.tcl flow/top/corners.tcl
+	scripts/stamp.sh $@ $< flow/top/route.tcl flow/top/leaf_split.tcl flow/top/layers.tcl flow/top/route_setup.tcl flow/top/corners.tcl
 
 $(TOP_BUILD)/route/5_1_global.odb: $(TOP_BUILD)/stamps/route
 	mkdir -p $(@D)

@@ -317,5 +317,8 @@ Records:
   middle channel, repeaters on the register feeds and clones counting every
   load: flat skew and insertion met at both corners, IR passes, slew over the
   limit on two wide nets
+- ``make_signoff_5.rst``: the top from its clock tree stage with wide signal
+  nets cloned before global routing: electrical passes, the top's only open
+  item is the ``wells`` tool row
 
 Short report excerpts of the newest runs are in ``excerpts/``.

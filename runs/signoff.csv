@@ -4,19 +4,19 @@ atu,bench_lane_atomics_per_cycle,8
 atu,bench_return_latency_cycles,11
 atu,bench_workload_window_end_ns,1695.9
 atu,bench_workload_window_start_ns,195.9
-atu,cell_area_um2,6698.37
+atu,cell_area_um2,6701.08
 atu,core_area_um2,158717
 atu,die_area_um2,167551
 atu,excepted_endpoints,172
 atu,exceptions,19
-atu,hold_slack_ns,0.008315
+atu,hold_slack_ns,0.013762
 atu,max_delays_ns,1.25
 atu,period_ns,1.25
-atu,power_mw,198.423
-atu,setup_slack_ns,0.029226
+atu,power_mw,198.414
+atu,setup_slack_ns,0.025339
 atu,synth_cells,23913
 atu,timed_endpoints,68939
-atu,wire_length_um,1.98336e+06
+atu,wire_length_um,1.98419e+06
 atu_partition,bench_alternating_lane_atomics_per_cycle,8
 atu_partition,bench_lane_atomics_per_cycle,8
 atu_partition,bench_return_latency_cycles,11

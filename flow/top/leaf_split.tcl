@@ -69,17 +69,23 @@ proc split_spread_leaves {reach} {
   return $added
 }
 
-# Clones the tree's buffers that drive more than limit loads: the clone takes the driver's input, stands at the
-# centroid of the loads on the far side of the median along their longer extent, and drives those. Returns the
-# number of clones and puts each one.
-proc clone_wide_drivers {limit} {
+# Clones the buffers that drive more than limit loads: the clone takes the driver's input, stands at the
+# centroid of the loads on the far side of the median along their longer extent, and drives those. The nets are
+# the tree's (clknet_*) by default, or those of the list, and the clones are named prefix_N. Returns the number
+# of clones and puts each one.
+proc clone_wide_drivers {limit {nets {}} {prefix clock_clone}} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set added 0
-  foreach net [$block getNets] {
-    if {![string match clknet_* [$net getName]]} continue
+  if {![llength $nets]} {
+    set nets [lmap net [$block getNets] {
+      if {![string match clknet_* [$net getName]]} continue
+      set net
+    }]
+  }
+  foreach net $nets {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
     # Every load counts, buffers and clock pins alike, but for the tree builder's dummy loads (cells without an
     # output net), which stay with the driver.
     set loads {}
@@ -113,10 +119,10 @@ proc clone_wide_drivers {limit} {
     set instance [$driver getInst]
     set master [$instance getMaster]
     incr added
-    set name clock_clone_$added
+    set name ${prefix}_$added
     set clone [odb::dbInst_create $block $master $name]
     set clone_net [odb::dbNet_create $block ${name}_net]
-    $clone_net setSigType CLOCK
+    $clone_net setSigType [$net getSigType]
     [$clone findITerm A] connect [[$instance findITerm A] getNet]
     [$clone findITerm Y] connect $clone_net
     foreach point $far {

@@ -24,6 +24,22 @@ foreach pin $slow_pins {
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
 }
 puts "clock pins over 50 ps of slew: [llength $slow_pins], each given a buffer"
+
+# WIDE SIGNAL NETS
+# On the layout of run make-signoff-4, sign-off read 77 pins over the 320 ps slew limit at SS and 83 at FF, all on
+# two nets: u_request_buffer/net39678, a BUFx5 driving 69 loads (361.3 ps at its far pins against 157.6 ps at
+# the driver), and net43366, a BUFx24 driving 107 scan enable pins (375.0 ps at FF against 55.6 ps at the
+# driver). Both had passed this stage's estimate under its 30% margin; extracted, their routed wires through
+# the spine's dense west end, 13 fF each, took the slew from the driver's to the limit and over. A buffer that
+# drives more than wide_net_limit loads gets a clone of itself for the farther half of them, as the clock tree's
+# wide drivers do, so that each net spans half the area with the same drive and the path keeps its depth.
+set wide_net_limit 64
+source flow/top/leaf_split.tcl
+set wide_nets [lmap net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+  set net
+}]
+clone_wide_drivers $wide_net_limit $wide_nets wide_net_clone
 detailed_placement
 source $::env(PLATFORM_DIR)/setRC.tcl
 

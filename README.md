@@ -10,32 +10,31 @@ project's own OpenROAD Tcl stages.
 
 ![Routed top level](doc/images/atu_route.png)
 
-The top level of run `make-signoff-4` (commit ea0b570): eight partitions in
+The top level of run `make-signoff-5` (flow of the commit that added its record): eight partitions in
 two rows around the spine of top logic, request and return pins on the west
 edge, APB and scan pins at the south edge of the middle channel, clock at the
 southwest corner. The detailed router ended with 0 markers.
 
 ## Targets and results
 
-The design is **not signed off**. Figures come from run `make-signoff-4`
-(`runs/make_signoff_4.rst`), one `SIGNOFF_RECORD=1 make signoff` at commit
-ea0b570 that rebuilt the top from its pdn stage, ran both sign-off runs with
-`--record` and every own check, unless a row names another run.
+The design is **not signed off**. Figures come from run `make-signoff-5`
+(`runs/make_signoff_5.rst`), one `SIGNOFF_RECORD=1 make signoff` on the flow
+of the commit that added that record, which rebuilt the top from its clock
+tree stage, ran both sign-off runs with `--record` and every own check,
+unless a row names another run (`make-signoff-4`, `runs/make_signoff_4.rst`,
+at commit ea0b570, for the rows that name it).
 
-- Partition: SIGNOFF PASS (27 passed; record written, not compared); its
-  registers' late clock latency at SS is 151.3 ps mean and 167.7 ps max
-  (view of run `make-signoff-3`, unchanged).
-- Top: `SIGNOFF FAIL atu: 26 passed; failed: ir, electrical; open: lvs`.
-  electrical fails on 77 pins over the slew limit at SS (83 at FF), all on
-  two wide nets at the spine's west end (`atu:electrical` row). ir's drops
-  pass (VSS 1.674% against 1.8%); the check failed only because its pending
-  row no longer had a failure, and the row is now gone. lvs is open on the
-  `wells` item (`tool:` row, `make check-wells` stands in). Slack, clocks,
-  drc and the rest pass (`runs/excerpts/make_signoff_4_top.txt`).
+- Partition: SIGNOFF PASS (27 passed; record written, not compared).
+- Top: `SIGNOFF FAIL atu: 27 passed; failed: electrical; open: lvs`.
+  electrical's slew and load items all pass; it failed only because its
+  pending row no longer had a failure, and the row is now gone. lvs is open
+  on the `wells` item (`tool:` row, `make check-wells` stands in). With the
+  row removed, the `wells` tool row is the top's only open item; no whole
+  run has been made since (`runs/excerpts/make_signoff_5_top.txt`).
 - Own checks: all pass. Flat timing meets setup (+16.6 ps) and hold
-  (+4.8 ps) in every mode and corner, with insertion 550.3 ps and skew
-  90.8 ps at SS and skew 76.3 ps at FF. Own IR at 1.25 times the FP32-add
-  load reads VDD 1.557% and VSS 2.057%. Scan shift, SLVT, n-well taps, both
+  (+4.8 ps) in every mode and corner, with insertion 539.3 ps and skew
+  83.2 ps at SS and skew 63.9 ps at FF. Own IR at 1.25 times the FP32-add
+  load reads VDD 1.557% and VSS 2.071%. Scan shift, SLVT, n-well taps, both
   floorplan checks and the four-state simulation pass. Every miss is in
   `signoff/pending`. Table rows that name older runs were not measured
   again.
@@ -44,23 +43,23 @@ ea0b570 that rebuilt the top from its pdn stage, ran both sign-off runs with
 |---|---|---|---|
 | Core clock, setup at SS, partition | 1.25 ns, slack >= 0 | +16.6 ps (sign-off, all modes) | `make-signoff-4` |
 | Hold at SS and FF, partition | >= 0 | +4.8 ps (sign-off, all modes and corners) | `make-signoff-4` |
-| Core clock, top | 1.25 ns | sign-off: setup +29.2 ps at SS, hold +8.3 ps at FF, every mode | `make-signoff-4` |
+| Core clock, top | 1.25 ns | sign-off: setup +25.3 ps at SS, hold +17.7 ps at FF, every mode | `make-signoff-5` |
 | Throughput, FP32-add power virus | >= 8 lane-atomics a cycle | 8.000 | bench `workload` |
 | Throughput, alternating FP32 and integer add | >= 8 | 8.000 | bench `stride` |
 | Return latency, no bank conflict | <= 14 cycles | 11 (compare-and-swap from its first beat), 10 one-beat | bench `latency` |
 | 16 non-returning lanes on one word | ceil(16/N) passes | 8 passes at N = 2 | bench `same_word` |
 | Partition size | about 27,000 cells | 25,855 synthesized, 29,720 placed and routed | `make check-slvt`, `make-signoff-4` |
-| Top size | about 16,000 cells of its own | 23,913 synthesized, 47,401 routed (open: `top_size`) | `make-signoff-4` |
-| Whole design | about 232,000 cells as placed | 285,161 (top and eight partitions) | `make check-slvt`, `make-signoff-4` |
-| SLVT share | <= 25% of cells | partition 2.57%, top 9.52%, whole design 3.72% | `make check-slvt`, as above |
+| Top size | about 16,000 cells of its own | 23,913 synthesized, 47,370 routed (open: `top_size`) | `make-signoff-5` |
+| Whole design | about 232,000 cells as placed | 285,130 (top and eight partitions) | `make check-slvt`, `make-signoff-5` |
+| SLVT share | <= 25% of cells | partition 2.57%, top 9.53%, whole design 3.72% | `make check-slvt`, as above |
 | Partition utilization | 54% | 54.2% at the floorplan, 57.8% routed | `make-signoff-1` |
 | Top channels | <= 12 um | 11.664 um (`top-signoff-4`); the check passes on the placement of run `make-signoff-4` and in the CI dry run at ea0b570 | `make check-top-floorplan` |
 | Port budgets, modes | req 0.5 ns, ret 0.625 ns, APB 4.0 ns, scan 5.0 ns; func, shift, mbist | partition: met in all modes in sign-off; top: slack passes in all modes | `make-signoff-4` |
-| Clock skew, insertion | <= 100 ps; <= 595 ps from the corner pin | flat over both levels from the clk pin, extracted: skew 90.8 ps at SS and 76.3 ps at FF, insertion 550.3 ps at SS; top registers 459.5 to 550.3 ps, partitions' registers 479.3 to 525.7 ps at SS | `make check-flat-timing` on `make-signoff-4` |
+| Clock skew, insertion | <= 100 ps; <= 595 ps from the corner pin | flat over both levels from the clk pin, extracted: skew 83.2 ps at SS and 63.9 ps at FF, insertion 539.3 ps at SS (`make-signoff-4`: 90.8, 76.3 and 550.3 ps) | `make check-flat-timing` on `make-signoff-5` |
 | Static IR drop, partition | 0.6% at the workload (sign-off); 0.75% at 1.25 x the worse virus load (own check) | sign-off passes; 0.453% (own check, FP32-add load, VSS) | `make-signoff-4` |
-| Static IR drop, top | 1.8% (sign-off); 2.25% at 1.25 x (own check) | sign-off: VDD 1.199%, VSS 1.674% at the spine's west end; own check at 1.25 x the FP32-add load: VDD 1.557%, VSS 2.057%; March C- VDD 1.586%, VSS 1.629% | `make-signoff-4` |
-| Slew | 320 ps at every pin | partition passes; top: 77 pins over at SS, 83 at FF, on two wide nets (open: `atu:electrical`) | `make-signoff-4` |
-| Routing DRC | 0 markers, decks clean | partition 0, drc and lvs pass; top: 0 router markers, routing and drc pass, lvs no shorts or opens, `wells` item open on tapped n-wells inside `u_partition_7` (`tool:` row), own n-well check passes | `make-signoff-4` |
+| Static IR drop, top | 1.8% (sign-off); 2.25% at 1.25 x (own check) | sign-off: VDD 1.207%, VSS 1.680% at the spine's west end; own check at 1.25 x the FP32-add load: VDD 1.557%, VSS 2.071%; March C- VDD 1.586%, VSS 1.643% | `make-signoff-5` |
+| Slew | 320 ps at every pin | both levels pass (top: 77 pins over at SS in `make-signoff-4`, on two wide nets, before they were cloned) | `make-signoff-5` |
+| Routing DRC | 0 markers, decks clean | partition 0, drc and lvs pass; top: 0 router markers, routing and drc pass, lvs no shorts or opens, `wells` item open on tapped n-wells inside `u_partition_7` (`tool:` row), own n-well check passes | `make-signoff-5` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 86.7% and 75.0% | `make-signoff-1` |
 
 ## Status
@@ -94,17 +93,17 @@ Closed:
   `top-signoff-4` these pass again but for routing and drc (see below), and
   so do setup in every mode and the port registers' window in the clocks
   check.
-- The top's sign-off checks on the layout of run `make-signoff-4`
-  (`runs/excerpts/make_signoff_4_top.txt`): every check passes but
-  electrical (see below), ir, whose drops pass and which failed only on its
-  stale pending row, now removed, and lvs, whose `wells` item is a `tool:`
-  row. Both sign-off runs recorded their figures (`--record`).
-- The top's clock tree meets skew and insertion flat across both levels
-  (`make check-flat-timing`, run `make-signoff-4`), and its static IR passes
-  in sign-off and in the own check at 1.25 times both virus loads.
+- The top's sign-off checks on the layout of run `make-signoff-5`
+  (`runs/excerpts/make_signoff_5_top.txt`): every check passes but
+  electrical, whose items all pass and which failed only on its stale
+  pending row, now removed, and lvs, whose `wells` item is a `tool:` row.
+  Both sign-off runs recorded their figures (`--record`).
+- The top's clock tree meets skew and insertion flat across both levels, and
+  its static IR passes in sign-off and in the own check at 1.25 times both
+  virus loads (runs `make-signoff-4` and `make-signoff-5`).
 - The top's scan shift through its 16 chains (34,024 flops, 2,395 shifts)
   passes on the layouts of runs `top-signoff-4`, `top-signoff-7`,
-  `make-signoff-3` and `make-signoff-4`, as does its floorplan check.
+  `make-signoff-3`, `make-signoff-4` and `make-signoff-5`, as does its floorplan check.
 - The floorplan stage places the pclk pin in the middle of the south row, clear
   of the partitions.
 - The project's own checks, each seen to fail on its bad input: floorplan and
@@ -114,13 +113,8 @@ Closed:
   insertion delay across the hierarchy, and the top's n-well taps. Their
   figures stand in the table above or in `signoff/pending`.
 
-Open (each in `signoff/pending`, figures of run `make-signoff-4`):
+Open (each in `signoff/pending`, figures of run `make-signoff-5`):
 
-- Top slew: 77 pins over the 320 ps limit at SS and 83 at FF, all on two
-  nets at the spine's west end that drive 69 and 107 loads; their routed
-  wires took the slew from 157.6 and 55.6 ps at the driver to 361.3 and
-  375.0 ps at the far pins, and both had passed the routing stage's
-  estimate.
 - Top lvs: the `wells` item flags tapped n-wells inside `u_partition_7`; a
   `tool:` row, with `make check-wells` standing in.
 - The top is 49% over its size estimate, and the locked planned
@@ -145,7 +139,7 @@ line `N passed, M failed`.
 | `make top-place` | `atu` from RTL and the partition abstract to a placed database |
 | `make top-final TOP_VIEWS=build/atu_partition/views` | the top's scan chains, clock tree, routing and GDS on the routed partition's views (`TOP_ROUTE_ITERATIONS=N` stops the router early and keeps its markers) |
 | `make top-eco TOP_VIEWS=build/atu_partition/views` | threshold-voltage swaps for setup and slew on the detailed route, with no new routing; the final stage reads its database |
-| `make signoff` | every level to GDS, then `signoff run` on each and the project's own checks in three tracks side by side; `SIGNOFF_RECORD=1` adds `--record` to both sign-off runs; outside CI (run end to end in one invocation in runs `make-signoff-2`, 2 h 55 min from an empty folder, `make-signoff-3`, 3 h 9 min from the partition's scan stage and the top's synthesis, and `make-signoff-4`, 2 h 4 min from the top's pdn stage) |
+| `make signoff` | every level to GDS, then `signoff run` on each and the project's own checks in three tracks side by side; `SIGNOFF_RECORD=1` adds `--record` to both sign-off runs; outside CI (run end to end in one invocation in runs `make-signoff-2`, 2 h 55 min from an empty folder, `make-signoff-3`, 3 h 9 min from the partition's scan stage and the top's synthesis, `make-signoff-4`, 2 h 4 min from the top's pdn stage, and `make-signoff-5`, 2 h 1 min from its clock tree stage) |
 | `make ir-partition`, `make ir-top` | static IR drop of each routed level at 1.25 times both virus loads, with maps |
 | `make check-floorplan`, `make check-top-floorplan` | floorplan and scan targets of the placed levels |
 | `make check-four-state` | four-state Icarus simulation: no control output unknown after reset |
