@@ -1,8 +1,8 @@
 Both levels, run 5 of make signoff: wide signal nets cloned
 ===========================================================
 
-One ``SIGNOFF_RECORD=1 make signoff`` on the flow of the commit that adds this
-record rebuilt the top from its clock tree stage (whose inputs changed by the
+One ``SIGNOFF_RECORD=1 make signoff`` on the flow of commit d6853a7 (the
+commit that adds this record) rebuilt the top from its clock tree stage (whose inputs changed by the
 clone procedure's new arguments; it wrote the same balance report as run
 ``make-signoff-4``) and ran both sign-off runs with ``--record`` and every own
 check (11:57 to 13:58, 2 h 1 min, 12 threads for the top). It ended with
@@ -45,7 +45,10 @@ Results
   chains, SLVT (3.72% of 285,130 cells; top 47,370), both floorplan checks and
   the four-state simulation pass.
 
-The layout picture is ``images/top_route_13.png``.
+The layout picture is ``images/top_route_13.png``. The own IR maps of this
+run were not committed; those of run ``make-signoff-4``
+(``images/top_ir_workload_vss_10.png``) show the same hot spot at the spine's
+west end.
 
 Not run: a whole sign-off run after removing the ``atu:electrical`` row; with
 the row gone, the top's open items are the ``wells`` tool row alone.

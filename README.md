@@ -10,7 +10,7 @@ project's own OpenROAD Tcl stages.
 
 ![Routed top level](doc/images/atu_route.png)
 
-The top level of run `make-signoff-5` (flow of the commit that added its record): eight partitions in
+The top level of run `make-signoff-5` (commit d6853a7): eight partitions in
 two rows around the spine of top logic, request and return pins on the west
 edge, APB and scan pins at the south edge of the middle channel, clock at the
 southwest corner. The detailed router ended with 0 markers.
@@ -19,7 +19,7 @@ southwest corner. The detailed router ended with 0 markers.
 
 The design is **not signed off**. Figures come from run `make-signoff-5`
 (`runs/make_signoff_5.rst`), one `SIGNOFF_RECORD=1 make signoff` on the flow
-of the commit that added that record, which rebuilt the top from its clock
+of commit d6853a7, which rebuilt the top from its clock
 tree stage, ran both sign-off runs with `--record` and every own check,
 unless a row names another run (`make-signoff-4`, `runs/make_signoff_4.rst`,
 at commit ea0b570, for the rows that name it).
