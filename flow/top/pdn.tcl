@@ -107,6 +107,27 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
+# COPIES OF STACKS
+# Special vias keep their master as a block via where pdngen made one, else as a technology via.
+proc via_master {box} {
+  set block_via [$box getBlockVia]
+  if {$block_via ne "NULL"} {
+    return $block_via
+  }
+  return [$box getTechVia]
+}
+
+# A copy of a special via or rectangle, moved shift dbu up
+proc copy_up {wire box shift} {
+  if {[$box isVia]} {
+    lassign [$box getViaXY] x y
+    odb::dbSBox_create $wire [via_master $box] $x [expr {$y + $shift}] STRIPE
+  } else {
+    odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [expr {[$box yMin] + $shift}] \
+      [$box xMax] [expr {[$box yMax] + $shift}] STRIPE
+  }
+}
+
 # SPINE, WEST END
 # Sign-off's ir check of run top-signoff-4 read its worst VSS drop (1.913% against 1.8%) at the spine's west end,
 # where the request buffer's registers and their clock buffers draw most. On one placement, spine M6 straps at
@@ -160,21 +181,14 @@ foreach net_name {VDD VSS} {
       # A stack also holds plain M4 rectangles beside its vias, which pdngen adds to fill the M4 landing; without
       # them every copied stack broke M4.AUX.3 and M4.W.5 in sign-off's drc (1,136 markers each, run
       # make-signoff-2).
-      if {![$box isVia]} {
-        if {[lsearch -exact $stack_layers [$box getTechLayer]] < 0} continue
-        odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [expr {[$box yMin] + $half_pitch}] \
-          [$box xMax] [expr {[$box yMax] + $half_pitch}] STRIPE
+      if {[$box isVia]} {
+        incr west_vias
+      } elseif {[lsearch -exact $stack_layers [$box getTechLayer]] >= 0} {
         incr west_rectangles
+      } else {
         continue
       }
-      lassign [$box getViaXY] via_x via_y
-      set block_via [$box getBlockVia]
-      if {$block_via ne "NULL"} {
-        odb::dbSBox_create $wire $block_via $via_x [expr {$via_y + $half_pitch}] STRIPE
-      } else {
-        odb::dbSBox_create $wire [$box getTechVia] $via_x [expr {$via_y + $half_pitch}] STRIPE
-      }
-      incr west_vias
+      copy_up $wire $box $half_pitch
     }
   }
 }
@@ -306,9 +320,7 @@ foreach net_name {VDD VSS} {
           continue
         }
         lassign [$box getViaXY] x y
-        set block_via [$box getBlockVia]
-        set via [expr {$block_via ne "NULL" ? $block_via : [$box getTechVia]}]
-        if {[$via getTopLayer] eq $m7} {
+        if {[[via_master $box] getTopLayer] eq $m7} {
           if {[covered $vertical $m7 $x $centre]} {
             lappend copies $box
             set to_m7 1
@@ -322,17 +334,12 @@ foreach net_name {VDD VSS} {
       odb::dbSBox_create $wire $m6 $left $low $right $high STRIPE
       incr gap_straps
       foreach box $copies {
-        if {![$box isVia]} {
-          odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [expr {[$box yMin] + $shift}] \
-            [$box xMax] [expr {[$box yMax] + $shift}] STRIPE
+        copy_up $wire $box $shift
+        if {[$box isVia]} {
+          incr gap_vias
+        } else {
           incr gap_rectangles
-          continue
         }
-        lassign [$box getViaXY] x y
-        set block_via [$box getBlockVia]
-        set via [expr {$block_via ne "NULL" ? $block_via : [$box getTechVia]}]
-        odb::dbSBox_create $wire $via $x [expr {$y + $shift}] STRIPE
-        incr gap_vias
       }
     }
   }
