@@ -255,6 +255,40 @@ placement, the routability estimate's global route). Area is the die.
      - 0
      - 0 router markers; top drc passes
      - 578.88 x 289.44 = 167,551
+   * - ``make-signoff-4``
+     - atu from its pdn stage by one ``make signoff``: M6 straps in the middle
+       channel, repeaters on the register feeds
+     - ea0b570
+     - GDS; whole sign-off runs (partition SIGNOFF PASS; top failed on
+       electrical, and on ir only by its stale pending row, open on lvs)
+     - +29.2 (top, sign-off)
+     - 0
+     - +8.3 (top, FF, sign-off)
+     - 0
+     - 0 router markers; top drc passes
+     - 578.88 x 289.44 = 167,551
+   * - ``make-signoff-5``
+     - atu from its clock tree stage by one ``make signoff``: wide signal
+       nets cloned before global routing
+     - d6853a7
+     - GDS; whole sign-off runs (partition SIGNOFF PASS; top failed on
+       electrical only by its stale pending row, open on lvs)
+     - +25.3 (top, sign-off)
+     - 0
+     - +13.8 (top, FF, shift, sign-off)
+     - 0
+     - 0 router markers; top drc passes
+     - 578.88 x 289.44 = 167,551
+   * - ``top-signoff-8``
+     - atu, whole sign-off run on the layout of ``make-signoff-5``
+     - 50d2ebc
+     - SIGNOFF OPEN, open on the lvs ``wells`` item alone
+     - +25.3 (sign-off)
+     - 0
+     - +13.8 (FF, shift, sign-off)
+     - 0
+     - 0 router markers; drc passes
+     - 578.88 x 289.44 = 167,551
 
 Records:
 
@@ -320,5 +354,9 @@ Records:
 - ``make_signoff_5.rst``: the top from its clock tree stage with wide signal
   nets cloned before global routing: electrical passes, the top's only open
   item is the ``wells`` tool row
+- ``top_signoff_8.rst``: the top's whole sign-off run on the layout of
+  ``make-signoff-5`` with the stale row removed: SIGNOFF OPEN on the
+  ``wells`` tool row alone; the grid script's procedure merge and its
+  identical database
 
 Short report excerpts of the newest runs are in ``excerpts/``.

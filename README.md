@@ -17,20 +17,20 @@ southwest corner. The detailed router ended with 0 markers.
 
 ## Targets and results
 
-The design is **not signed off**. Figures come from run `make-signoff-5`
-(`runs/make_signoff_5.rst`), one `SIGNOFF_RECORD=1 make signoff` on the flow
-of commit d6853a7, which rebuilt the top from its clock
-tree stage, ran both sign-off runs with `--record` and every own check,
-unless a row names another run (`make-signoff-4`, `runs/make_signoff_4.rst`,
-at commit ea0b570, for the rows that name it).
+The design is **not signed off**: the top is open on one item, a `tool:`
+row. Figures come from run `make-signoff-5` (`runs/make_signoff_5.rst`), one
+`SIGNOFF_RECORD=1 make signoff` on the flow of commit d6853a7, which rebuilt
+the top from its clock tree stage, ran both sign-off runs with `--record` and
+every own check, and from run `top-signoff-8` (`runs/top_signoff_8.rst`), the
+top's whole sign-off run on that same layout at commit 50d2ebc, unless a row
+names another run (`make-signoff-4`, `runs/make_signoff_4.rst`, at commit
+ea0b570, for the rows that name it). The flow at 2121984 and later builds
+the same layout: its grid script writes a byte-identical database.
 
 - Partition: SIGNOFF PASS (27 passed; record written, not compared).
-- Top: `SIGNOFF FAIL atu: 27 passed; failed: electrical; open: lvs`.
-  electrical's slew and load items all pass; it failed only because its
-  pending row no longer had a failure, and the row is now gone. lvs is open
-  on the `wells` item (`tool:` row, `make check-wells` stands in). With the
-  row removed, the `wells` tool row is the top's only open item; no whole
-  run has been made since (`runs/excerpts/make_signoff_5_top.txt`).
+- Top: `SIGNOFF OPEN atu (not signed off): 28 passed; open: lvs` (run
+  `top-signoff-8`, `runs/excerpts/top_signoff_8.txt`). lvs is open on its
+  `wells` item alone, a `tool:` row with `make check-wells` standing in.
 - Own checks: all pass. Flat timing meets setup (+16.6 ps) and hold
   (+4.8 ps) in every mode and corner, with insertion 539.3 ps and skew
   83.2 ps at SS and skew 63.9 ps at FF. Own IR at 1.25 times the FP32-add
@@ -43,7 +43,7 @@ at commit ea0b570, for the rows that name it).
 |---|---|---|---|
 | Core clock, setup at SS, partition | 1.25 ns, slack >= 0 | +16.6 ps (sign-off, all modes) | `make-signoff-4` |
 | Hold at SS and FF, partition | >= 0 | +4.8 ps (sign-off, all modes and corners) | `make-signoff-4` |
-| Core clock, top | 1.25 ns | sign-off: setup +25.3 ps at SS, hold +17.7 ps at FF, every mode | `make-signoff-5` |
+| Core clock, top | 1.25 ns | sign-off: setup +25.3 ps at SS; hold at FF +17.7 ps (func, mbist) and +13.8 ps (shift) | `make-signoff-5`, `top-signoff-8` |
 | Throughput, FP32-add power virus | >= 8 lane-atomics a cycle | 8.000 | bench `workload` |
 | Throughput, alternating FP32 and integer add | >= 8 | 8.000 | bench `stride` |
 | Return latency, no bank conflict | <= 14 cycles | 11 (compare-and-swap from its first beat), 10 one-beat | bench `latency` |
@@ -57,7 +57,7 @@ at commit ea0b570, for the rows that name it).
 | Port budgets, modes | req 0.5 ns, ret 0.625 ns, APB 4.0 ns, scan 5.0 ns; func, shift, mbist | partition: met in all modes in sign-off; top: slack passes in all modes | `make-signoff-4` |
 | Clock skew, insertion | <= 100 ps; <= 595 ps from the corner pin | flat over both levels from the clk pin, extracted: skew 83.2 ps at SS and 63.9 ps at FF, insertion 539.3 ps at SS (`make-signoff-4`: 90.8, 76.3 and 550.3 ps) | `make check-flat-timing` on `make-signoff-5` |
 | Static IR drop, partition | 0.6% at the workload (sign-off); 0.75% at 1.25 x the worse virus load (own check) | sign-off passes; 0.453% (own check, FP32-add load, VSS) | `make-signoff-4` |
-| Static IR drop, top | 1.8% (sign-off); 2.25% at 1.25 x (own check) | sign-off: VDD 1.207%, VSS 1.680% at the spine's west end; own check at 1.25 x the FP32-add load: VDD 1.557%, VSS 2.071%; March C- VDD 1.586%, VSS 1.643% | `make-signoff-5` |
+| Static IR drop, top | 1.8% (sign-off); 2.25% at 1.25 x (own check) | sign-off: VDD 1.207%, VSS 1.680% at the spine's west end; own check at 1.25 x the FP32-add load: VDD 1.557%, VSS 2.071%; March C- VDD 1.586%, VSS 1.643% (maps `runs/images/top_ir_*_11.png`, `top_ir_mbist_*_7.png`) | `make-signoff-5`, `top-signoff-8` |
 | Slew | 320 ps at every pin | both levels pass (top: 77 pins over at SS in `make-signoff-4`, on two wide nets, before they were cloned) | `make-signoff-5` |
 | Routing DRC | 0 markers, decks clean | partition 0, drc and lvs pass; top: 0 router markers, routing and drc pass, lvs no shorts or opens, `wells` item open on tapped n-wells inside `u_partition_7` (`tool:` row), own n-well check passes | `make-signoff-5` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 86.7% and 75.0% | `make-signoff-1` |
@@ -93,11 +93,10 @@ Closed:
   `top-signoff-4` these pass again but for routing and drc (see below), and
   so do setup in every mode and the port registers' window in the clocks
   check.
-- The top's sign-off checks on the layout of run `make-signoff-5`
-  (`runs/excerpts/make_signoff_5_top.txt`): every check passes but
-  electrical, whose items all pass and which failed only on its stale
-  pending row, now removed, and lvs, whose `wells` item is a `tool:` row.
-  Both sign-off runs recorded their figures (`--record`).
+- The top's sign-off checks on the layout of run `make-signoff-5`: SIGNOFF
+  OPEN in run `top-signoff-8`, with every check passed but lvs, whose
+  `wells` item is a `tool:` row. The sign-off runs of `make-signoff-5` and
+  `top-signoff-8` recorded their figures (`--record`).
 - The top's clock tree meets skew and insertion flat across both levels, and
   its static IR passes in sign-off and in the own check at 1.25 times both
   virus loads (runs `make-signoff-4` and `make-signoff-5`).
@@ -113,7 +112,8 @@ Closed:
   insertion delay across the hierarchy, and the top's n-well taps. Their
   figures stand in the table above or in `signoff/pending`.
 
-Open (each in `signoff/pending`, figures of run `make-signoff-5`):
+Open (each in `signoff/pending`, figures of runs `make-signoff-5` and
+`top-signoff-8`):
 
 - Top lvs: the `wells` item flags tapped n-wells inside `u_partition_7`; a
   `tool:` row, with `make check-wells` standing in.
