@@ -60,7 +60,7 @@ the same layout: its grid script writes a byte-identical database.
 | Static IR drop, top | 1.8% (sign-off); 2.25% at 1.25 x (own check) | sign-off: VDD 1.207%, VSS 1.680% at the spine's west end; own check at 1.25 x the FP32-add load: VDD 1.557%, VSS 2.071%; March C- VDD 1.586%, VSS 1.643% (maps `runs/images/top_ir_*_11.png`, `top_ir_mbist_*_7.png`) | `make-signoff-5`, `top-signoff-8` |
 | Slew | 320 ps at every pin | both levels pass (top: 77 pins over at SS in `make-signoff-4`, on two wide nets, before they were cloned) | `make-signoff-5` |
 | Routing DRC | 0 markers, decks clean | partition 0, drc and lvs pass; top: 0 router markers, routing and drc pass, lvs no shorts or opens, `wells` item open on tapped n-wells inside `u_partition_7` (`tool:` row), own n-well check passes | `make-signoff-5` |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 86.7% and 75.0% | `make-signoff-1` |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% of 661 lines and 238 branches; 93.3% (28 of 30, one more proved equivalent) and 95.0% (19 of 20), survivors below | `top-signoff-8` |
 
 ## Status
 
@@ -119,6 +119,32 @@ Open (each in `signoff/pending`, figures of runs `make-signoff-5` and
   `tool:` row, with `make check-wells` standing in.
 - The top is 49% over its size estimate, and the locked planned
   sizes are twice the requirements' estimates.
+
+### Surviving mutants and known weaknesses
+
+The three survivors of run `top-signoff-8`'s mutant check cannot be reached
+from the ports. Each was switched on by hand in a scratch copy of the RTL, and
+the bench's 12 runs were compared with the unchanged RTL port by port, cycle
+by cycle. No run was added, since no legal stimulus tells them apart.
+
+| Mutant | Why no test sees it | Evidence |
+|---|---|---|
+| 11, `atu_at_least_two` line 43 stuck at 0 in `u_partition_3`'s bank 1 count | the flag matters only with three lanes on one partition's two banks, and at N = 2 a pass carries at most two | a counter on every partition's compaction input over the 12 runs: 133,800 passes, at most 2 lanes, `swap_groups` never 1 with a bank 0 lane; port traces equal |
+| 26, `atu_compact` line 80, `above[0][8]` inverted in `u_partition_0` | bank 0 counts down from the top input only as the smaller of three lanes, which N = 2 excludes | as above |
+| 96, `atu_reduce` line 94, reset of `bank_valid_delay` inverted in `u_partition_1` | the stage keeps its value through a core reset and sends one stray pass after it. Its return is dropped by the return path's own reset delay line, and after a reset of three or more edges it lands in a read slot of row 0 and writes nothing | 144 reset timings and widths over three forms of the mutant: no difference at the ports or in the macros. A reset that no clock edge samples low left it writing the rows of the atomic that the reset dropped, which the interface note leaves undefined |
+
+Weaknesses found on the way, not fixed:
+
+- `ret_data` has no reset. In the scratch traces of the `core_reset` run it
+  was non-zero for one cycle during a reset, with `ret_lane_mask` at 0. The
+  interface note does not say what the return link shows during a core
+  reset, and the bench does not check it then.
+- The bench counts a reset by the clock edges that sample `rst_n` low. A
+  pulse shorter than a clock cycle that no edge samples makes it fail on the
+  unchanged RTL (`ret_data` non-zero outside `ret_lane_mask`). Its runs make
+  no such pulse.
+- The bench list in `design.json` holds 12 runs, the most that the sign-off
+  command takes, so a further reset case has to extend `core_reset`.
 
 ## Using the repository
 
