@@ -105,7 +105,14 @@ foreach bank {0 1} {
   set members {}
   for {set depth 0} {$depth < 3 && [llength $frontier]} {incr depth} {
     set next {}
-    foreach net [lsort -unique $frontier] {
+    # Nets are taken in name order. Sorted as object handles, whose values change from run to run, they gave
+    # the fence groups another member order in each run, and the placer another placement.
+    set unique [dict create]
+    foreach net $frontier {
+      dict set unique [$net getName] $net
+    }
+    foreach name [lsort [dict keys $unique]] {
+      set net [dict get $unique $name]
       foreach driver [$net getITerms] {
         set inst [$driver getInst]
         if {![$driver isOutputSignal] || [dict exists $members $inst] || [string match TIE* [[$inst getMaster] getName]]} {

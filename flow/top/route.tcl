@@ -41,6 +41,10 @@ set wide_nets [lmap net [[ord::get_db_block] getNets] {
 }]
 clone_wide_drivers $wide_net_limit $wide_nets wide_net_clone
 detailed_placement
+# The clones are database edits, which the parasitics estimate does not follow. With no clock pin buffer
+# inserted above, repair after global routing then stopped on EST-0104 (inconsistent parasitics state), in
+# the rebuild from an empty folder at commit d7d7c53, so the placement estimate is made again here.
+estimate_parasitics -placement
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # GLOBAL ROUTE
