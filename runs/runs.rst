@@ -289,6 +289,17 @@ placement, the routability estimate's global route). Area is the die.
      - 0
      - 0 router markers; drc passes
      - 578.88 x 289.44 = 167,551
+   * - ``make-signoff-6``
+     - both levels from an empty folder by one ``make signoff``
+     - d7d7c53
+     - partition GDS and views; top stopped in the routing stage on EST-0104
+       after global routing
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not run
+     - 578.88 x 289.44 = 167,551
 
 Records:
 
@@ -358,5 +369,8 @@ Records:
   ``make-signoff-5`` with the stale row removed: SIGNOFF OPEN on the
   ``wells`` tool row alone; the grid script's procedure merge and its
   identical database
+- ``make_signoff_6.rst``: a rebuild from an empty folder that stopped in the
+  top's routing stage, the partition's fence order that changed from run to
+  run, and the fixes
 
 Short report excerpts of the newest runs are in ``excerpts/``.
