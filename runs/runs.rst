@@ -300,6 +300,17 @@ placement, the routability estimate's global route). Area is the die.
      - 0
      - not run
      - 578.88 x 289.44 = 167,551
+   * - ``make-signoff-7``
+     - both levels from an empty folder by one ``make signoff``
+     - 6197a5f
+     - GDS of both levels; whole sign-off runs (partition SIGNOFF PASS; top
+       SIGNOFF OPEN on the lvs ``wells`` item alone)
+     - +11.8 (partition, sign-off); +10.1 (top, sign-off)
+     - 0
+     - +3.5 (partition, FF, sign-off); +14.4 (top, FF, sign-off)
+     - 0
+     - 0 router markers; drc passes at both levels
+     - 578.88 x 289.44 = 167,551
 
 Records:
 
@@ -372,5 +383,8 @@ Records:
 - ``make_signoff_6.rst``: a rebuild from an empty folder that stopped in the
   top's routing stage, the partition's fence order that changed from run to
   run, and the fixes
+- ``make_signoff_7.rst``: both levels from an empty folder with those fixes:
+  partition SIGNOFF PASS, top SIGNOFF OPEN on the ``wells`` tool row, every
+  own check passes
 
 Short report excerpts of the newest runs are in ``excerpts/``.

@@ -10,7 +10,7 @@ project's own OpenROAD Tcl stages.
 
 ![Routed top level](doc/images/atu_route.png)
 
-The top level of run `make-signoff-5` (commit d6853a7): eight partitions in
+The top level of run `make-signoff-7` (commit 6197a5f): eight partitions in
 two rows around the spine of top logic, request and return pins on the west
 edge, APB and scan pins at the south edge of the middle channel, clock at the
 southwest corner. The detailed router ended with 0 markers.
@@ -18,49 +18,46 @@ southwest corner. The detailed router ended with 0 markers.
 ## Targets and results
 
 The design is **not signed off**: the top is open on one item, a `tool:`
-row. Figures come from run `make-signoff-5` (`runs/make_signoff_5.rst`), one
-`SIGNOFF_RECORD=1 make signoff` on the flow of commit d6853a7, which rebuilt
-the top from its clock tree stage, ran both sign-off runs with `--record` and
-every own check, and from run `top-signoff-8` (`runs/top_signoff_8.rst`), the
-top's whole sign-off run on that same layout at commit 50d2ebc, unless a row
-names another run (`make-signoff-4`, `runs/make_signoff_4.rst`, at commit
-ea0b570, for the rows that name it). The flow at 2121984 and later builds
-the same layout: its grid script writes a byte-identical database.
+row. Figures come from run `make-signoff-7` (`runs/make_signoff_7.rst`), one
+`SIGNOFF_RECORD=1 make signoff` in a fresh clone of commit 6197a5f with an
+empty build folder, which rebuilt both levels from RTL to GDS, ran both
+sign-off runs with `--record` and every own check (3 h 2 min), unless a row
+names another run. Later commits change only documents.
 
-- Partition: SIGNOFF PASS (27 passed; record written, not compared).
-- Top: `SIGNOFF OPEN atu (not signed off): 28 passed; open: lvs` (run
-  `top-signoff-8`, `runs/excerpts/top_signoff_8.txt`). lvs is open on its
-  `wells` item alone, a `tool:` row with `make check-wells` standing in.
-- Own checks: all pass. Flat timing meets setup (+16.6 ps) and hold
-  (+4.8 ps) in every mode and corner, with insertion 539.3 ps and skew
-  83.2 ps at SS and skew 63.9 ps at FF. Own IR at 1.25 times the FP32-add
-  load reads VDD 1.557% and VSS 2.071%. Scan shift, SLVT, n-well taps, both
-  floorplan checks and the four-state simulation pass. Every miss is in
-  `signoff/pending`. Table rows that name older runs were not measured
-  again.
+- Partition: SIGNOFF PASS (26 passed; record written).
+- Top: `SIGNOFF OPEN atu (not signed off): 27 passed; open: lvs`
+  (`runs/excerpts/make_signoff_7_top.txt`). lvs is open on its `wells` item
+  alone, a `tool:` row with `make check-wells` standing in.
+- Own checks: all pass (`runs/excerpts/make_signoff_7_checks.txt`). Flat
+  timing meets setup (+10.1 ps) and hold (+3.5 ps) in every mode and
+  corner, with insertion 539.0 ps and skew 72.0 ps at SS and skew 63.0 ps at
+  FF. Own IR at 1.25 times the FP32-add load reads VDD 1.557% and VSS
+  2.114%. Scan shift, SLVT, n-well taps, both floorplan checks and the
+  four-state simulation pass. Every miss is in `signoff/pending`. Table rows
+  that name older runs were not measured again.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, partition | 1.25 ns, slack >= 0 | +16.6 ps (sign-off, all modes) | `make-signoff-4` |
-| Hold at SS and FF, partition | >= 0 | +4.8 ps (sign-off, all modes and corners) | `make-signoff-4` |
-| Core clock, top | 1.25 ns | sign-off: setup +25.3 ps at SS; hold at FF +17.7 ps (func, mbist) and +13.8 ps (shift) | `make-signoff-5`, `top-signoff-8` |
+| Core clock, setup at SS, partition | 1.25 ns, slack >= 0 | +11.8 ps (sign-off, all modes) | `make-signoff-7` |
+| Hold at SS and FF, partition | >= 0 | +3.5 ps (sign-off, all modes and corners) | `make-signoff-7` |
+| Core clock, top | 1.25 ns | sign-off: setup +10.1 ps at SS, hold +14.4 ps at FF, every mode | `make-signoff-7` |
 | Throughput, FP32-add power virus | >= 8 lane-atomics a cycle | 8.000 | bench `workload` |
 | Throughput, alternating FP32 and integer add | >= 8 | 8.000 | bench `stride` |
 | Return latency, no bank conflict | <= 14 cycles | 11 (compare-and-swap from its first beat), 10 one-beat | bench `latency` |
 | 16 non-returning lanes on one word | ceil(16/N) passes | 8 passes at N = 2 | bench `same_word` |
-| Partition size | about 27,000 cells | 25,855 synthesized, 29,720 placed and routed | `make check-slvt`, `make-signoff-4` |
-| Top size | about 16,000 cells of its own | 23,913 synthesized, 47,370 routed (open: `top_size`) | `make-signoff-5` |
-| Whole design | about 232,000 cells as placed | 285,130 (top and eight partitions) | `make check-slvt`, `make-signoff-5` |
-| SLVT share | <= 25% of cells | partition 2.57%, top 9.53%, whole design 3.72% | `make check-slvt`, as above |
+| Partition size | about 27,000 cells | 25,855 synthesized, 29,719 placed and routed | `make check-slvt`, `make-signoff-7` |
+| Top size | about 16,000 cells of its own | 23,913 synthesized, 47,535 routed (open: `top_size`) | `make-signoff-7` |
+| Whole design | about 232,000 cells as placed | 285,287 (top and eight partitions) | `make check-slvt`, `make-signoff-7` |
+| SLVT share | <= 25% of cells | partition 2.81%, top 9.57%, whole design 3.94% | `make check-slvt`, `make-signoff-7` |
 | Partition utilization | 54% | 54.2% at the floorplan, 57.8% routed | `make-signoff-1` |
 | Top channels | <= 12 um | 11.664 um (`top-signoff-4`); the check passes on the placement of run `make-signoff-4` and in the CI dry run at ea0b570 | `make check-top-floorplan` |
 | Port budgets, modes | req 0.5 ns, ret 0.625 ns, APB 4.0 ns, scan 5.0 ns; func, shift, mbist | partition: met in all modes in sign-off; top: slack passes in all modes | `make-signoff-4` |
-| Clock skew, insertion | <= 100 ps; <= 595 ps from the corner pin | flat over both levels from the clk pin, extracted: skew 83.2 ps at SS and 63.9 ps at FF, insertion 539.3 ps at SS (`make-signoff-4`: 90.8, 76.3 and 550.3 ps) | `make check-flat-timing` on `make-signoff-5` |
-| Static IR drop, partition | 0.6% at the workload (sign-off); 0.75% at 1.25 x the worse virus load (own check) | sign-off passes; 0.453% (own check, FP32-add load, VSS) | `make-signoff-4` |
-| Static IR drop, top | 1.8% (sign-off); 2.25% at 1.25 x (own check) | sign-off: VDD 1.207%, VSS 1.680% at the spine's west end; own check at 1.25 x the FP32-add load: VDD 1.557%, VSS 2.071%; March C- VDD 1.586%, VSS 1.643% (maps `runs/images/top_ir_*_11.png`, `top_ir_mbist_*_7.png`) | `make-signoff-5`, `top-signoff-8` |
-| Slew | 320 ps at every pin | both levels pass (top: 77 pins over at SS in `make-signoff-4`, on two wide nets, before they were cloned) | `make-signoff-5` |
-| Routing DRC | 0 markers, decks clean | partition 0, drc and lvs pass; top: 0 router markers, routing and drc pass, lvs no shorts or opens, `wells` item open on tapped n-wells inside `u_partition_7` (`tool:` row), own n-well check passes | `make-signoff-5` |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% of 661 lines and 238 branches; 93.3% (28 of 30, one more proved equivalent) and 95.0% (19 of 20), survivors below | `top-signoff-8` |
+| Clock skew, insertion | <= 100 ps; <= 595 ps from the corner pin | flat over both levels from the clk pin, extracted: skew 72.0 ps at SS and 63.0 ps at FF, insertion 539.0 ps at SS | `make check-flat-timing` on `make-signoff-7` |
+| Static IR drop, partition | 0.6% at the workload (sign-off); 0.75% at 1.25 x the worse virus load (own check) | sign-off: VDD 0.280%, VSS 0.367%; own check 0.460% (FP32-add load, VSS) | `make-signoff-7` |
+| Static IR drop, top | 1.8% (sign-off); 2.25% at 1.25 x (own check) | sign-off: VDD 1.252%, VSS 1.712% at the spine's west end; own check at 1.25 x the FP32-add load: VDD 1.557%, VSS 2.114%; March C- VDD 1.571%, VSS 1.686% (maps `runs/images/top_ir_*_12.png`, `top_ir_mbist_*_8.png`) | `make-signoff-7` |
+| Slew | 320 ps at every pin | both levels pass (top worst 301.4 ps at SS) | `make-signoff-7` |
+| Routing DRC | 0 markers, decks clean | 0 router markers at both levels; partition drc and lvs pass; top drc passes, lvs no shorts or opens, `wells` item open on tapped n-wells inside `u_partition_7` (`tool:` row), own n-well check passes | `make-signoff-7` |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | top: 100% of 661 lines and 238 branches, mutants 93.3% and 95.0%; partition: 100% of 459 lines and 159 branches, mutants 86.7% and 75.0%; survivors below | `make-signoff-7` |
 
 ## Status
 
@@ -93,16 +90,20 @@ Closed:
   `top-signoff-4` these pass again but for routing and drc (see below), and
   so do setup in every mode and the port registers' window in the clocks
   check.
-- The top's sign-off checks on the layout of run `make-signoff-5`: SIGNOFF
-  OPEN in run `top-signoff-8`, with every check passed but lvs, whose
-  `wells` item is a `tool:` row. The sign-off runs of `make-signoff-5` and
-  `top-signoff-8` recorded their figures (`--record`).
+- The top's sign-off checks: SIGNOFF OPEN in runs `top-signoff-8` and
+  `make-signoff-7`, with every check passed but lvs, whose `wells` item is a
+  `tool:` row. Both sign-off runs of `make-signoff-7` recorded their figures
+  (`--record`).
+- `make signoff` rebuilds both levels from an empty folder and gives the
+  same verdicts (run `make-signoff-7`). The partition's fences now take
+  their members in a fixed order, so two runs of its floorplan and
+  placement stages write identical databases (`runs/make_signoff_6.rst`).
 - The top's clock tree meets skew and insertion flat across both levels, and
   its static IR passes in sign-off and in the own check at 1.25 times both
-  virus loads (runs `make-signoff-4` and `make-signoff-5`).
+  virus loads (runs `make-signoff-4`, `make-signoff-5` and `make-signoff-7`).
 - The top's scan shift through its 16 chains (34,024 flops, 2,395 shifts)
   passes on the layouts of runs `top-signoff-4`, `top-signoff-7`,
-  `make-signoff-3`, `make-signoff-4` and `make-signoff-5`, as does its floorplan check.
+  `make-signoff-3`, `make-signoff-4`, `make-signoff-5` and `make-signoff-7`, as does its floorplan check.
 - The floorplan stage places the pclk pin in the middle of the south row, clear
   of the partitions.
 - The project's own checks, each seen to fail on its bad input: floorplan and
@@ -112,18 +113,19 @@ Closed:
   insertion delay across the hierarchy, and the top's n-well taps. Their
   figures stand in the table above or in `signoff/pending`.
 
-Open (each in `signoff/pending`, figures of runs `make-signoff-5` and
-`top-signoff-8`):
+Open (each in `signoff/pending`, figures of run `make-signoff-7`):
 
 - Top lvs: the `wells` item flags tapped n-wells inside `u_partition_7`; a
   `tool:` row, with `make check-wells` standing in.
 - The top is 49% over its size estimate, and the locked planned
   sizes are twice the requirements' estimates.
+- The partition's mutant check leaves nine survivors with no better test
+  yet (listed below). Both levels still pass their mutant limits.
 
 ### Surviving mutants and known weaknesses
 
-The three survivors of run `top-signoff-8`'s mutant check cannot be reached
-from the ports. Each was switched on by hand in a scratch copy of the RTL, and
+The top's mutant check left the same three survivors in runs `top-signoff-8`
+and `make-signoff-7`. They cannot be reached from the ports. Each was switched on by hand in a scratch copy of the RTL, and
 the bench's 12 runs were compared with the unchanged RTL port by port, cycle
 by cycle. No run was added, since no legal stimulus tells them apart.
 
@@ -132,6 +134,16 @@ by cycle. No run was added, since no legal stimulus tells them apart.
 | 11, `atu_at_least_two` line 43 stuck at 0 in `u_partition_3`'s bank 1 count | the flag matters only with three lanes on one partition's two banks, and at N = 2 a pass carries at most two | a counter on every partition's compaction input over the 12 runs: 133,800 passes, at most 2 lanes, `swap_groups` never 1 with a bank 0 lane; port traces equal |
 | 26, `atu_compact` line 80, `above[0][8]` inverted in `u_partition_0` | bank 0 counts down from the top input only as the smaller of three lanes, which N = 2 excludes | as above |
 | 96, `atu_reduce` line 94, reset of `bank_valid_delay` inverted in `u_partition_1` | the stage keeps its value through a core reset and sends one stray pass after it. Its return is dropped by the return path's own reset delay line, and after a reset of three or more edges it lands in a read slot of row 0 and writes nothing | 144 reset timings and widths over three forms of the mutant: no difference at the ports or in the macros. A reset that no clock edge samples low left it writing the rows of the atomic that the reset dropped, which the interface note leaves undefined |
+
+The partition's own mutant check in run `make-signoff-7` left four survivors
+of 30 and five of 20, still above its limits but without a better test yet:
+12 (`u_mbist_clock_gate` test enable inverted), 22 (`pair_two[5]` stuck at 1
+in bank 0's count), 27 (a bank 0 rank in the compaction inverted), 28 (a
+leading-zero input of bank 1's FP adder inverted), 90 (`!reset_n` stuck at 0
+in the BIST clock enable), 91 and 108 (BIST start and reset values), 106
+(`early_phase[1]` stuck at 1 on bank 1's write data) and 110
+(`bank_valid_delay`'s reset inverted). 22 and 27 have the form of top
+survivors 11 and 26, and 110 that of 96. None has been worked through.
 
 Weaknesses found on the way, not fixed:
 
@@ -165,7 +177,7 @@ line `N passed, M failed`.
 | `make top-place` | `atu` from RTL and the partition abstract to a placed database |
 | `make top-final TOP_VIEWS=build/atu_partition/views` | the top's scan chains, clock tree, routing and GDS on the routed partition's views (`TOP_ROUTE_ITERATIONS=N` stops the router early and keeps its markers) |
 | `make top-eco TOP_VIEWS=build/atu_partition/views` | threshold-voltage swaps for setup and slew on the detailed route, with no new routing; the final stage reads its database |
-| `make signoff` | every level to GDS, then `signoff run` on each and the project's own checks in three tracks side by side; `SIGNOFF_RECORD=1` adds `--record` to both sign-off runs; outside CI (run end to end in one invocation in runs `make-signoff-2`, 2 h 55 min from an empty folder, `make-signoff-3`, 3 h 9 min from the partition's scan stage and the top's synthesis, `make-signoff-4`, 2 h 4 min from the top's pdn stage, and `make-signoff-5`, 2 h 1 min from its clock tree stage) |
+| `make signoff` | every level to GDS, then `signoff run` on each and the project's own checks in three tracks side by side; `SIGNOFF_RECORD=1` adds `--record` to both sign-off runs; outside CI (run end to end in one invocation in runs `make-signoff-2`, 2 h 55 min from an empty folder, `make-signoff-3`, 3 h 9 min from the partition's scan stage and the top's synthesis, `make-signoff-4`, 2 h 4 min from the top's pdn stage, `make-signoff-5`, 2 h 1 min from its clock tree stage, and `make-signoff-7`, 3 h 2 min from an empty folder; `make-signoff-6` stopped in the top's routing stage) |
 | `make ir-partition`, `make ir-top` | static IR drop of each routed level at 1.25 times both virus loads, with maps |
 | `make check-floorplan`, `make check-top-floorplan` | floorplan and scan targets of the placed levels |
 | `make check-four-state` | four-state Icarus simulation: no control output unknown after reset |
