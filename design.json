@@ -24,6 +24,7 @@
     "rtl/atu_serializer.sv",
     "rtl/atu_sram.sv",
     "rtl/atu_sync.sv",
+    "rtl/atu_sync_clear.sv",
     "rtl/atu_tree.sv"
   ],
   "inc": [],

@@ -43,6 +43,7 @@
       "rtl/atu_reset_sync.sv",
       "rtl/atu_return.sv",
       "rtl/atu_serializer.sv",
+      "rtl/atu_sync_clear.sv",
       "tb/fakeram_256x64.sv",
       "tb/atu_tb.sv"
     ],

@@ -555,7 +555,9 @@ Software enters memory BIST by asserting ``rst_n``, setting ``mbist_mode`` and
 releasing ``rst_n``. It then writes ``CTRL.start``, polls ``STATUS.done`` and
 reads ``STATUS.fail``. It leaves by asserting ``rst_n``, clearing
 ``mbist_mode`` and releasing ``rst_n``. All eight partitions run March C- on
-their four macros in parallel, ``10 x 256`` accesses each.
+their four macros in parallel, ``10 x 256`` accesses each. Entering and leaving
+BIST mode without a start keeps the memory, but for rows of atomics that the
+resets drop.
 
 .. list-table::
    :header-rows: 1
@@ -584,8 +586,10 @@ handshake of single-bit levels, each through a two-flop synchronizer.
   ``bist_done`` = 0). So a start is never accepted while the logic behind it
   is in reset. When the write completes, ``done`` and ``fail`` are cleared and
   ``busy`` is set.
-* ``core_alive`` is 0 during a core reset and rises 32 ``clk`` cycles after it,
-  so the APB side sees every core reset, however short.
+* ``core_alive`` is 0 during a core reset and rises 32 ``clk`` cycles after it.
+  ``rst_n`` clears the APB side's synchronizer of ``core_alive`` as soon as it
+  is asserted, so a start write is held from that moment, also when its access
+  phase has begun, and the APB side sees every core reset, however short.
 * The core sends one ``mbist_start`` pulse to all partitions on the rising edge
   of the synchronized ``bist_run``. A ``bist_run`` that is already high when the
   core leaves reset starts nothing.
@@ -594,13 +598,19 @@ handshake of single-bit levels, each through a two-flop synchronizer.
   falls when ``bist_run`` falls.
 * The APB side samples ``bist_fail`` in the first cycle of the synchronized
   ``bist_done``. It records ``done`` and ``fail`` and clears ``busy`` three
-  ``pclk`` cycles later if the core is still alive.
+  ``pclk`` cycles later if the core is still alive. Done is set at most 2,570
+  ``clk`` cycles and seven ``pclk`` cycles after the start write completes.
+* A start written while ``mbist_mode`` is 0 tests no macro. The core answers it
+  at once, and done and fail are set (``STATUS`` reads ``0x3``) at most six
+  ``clk`` cycles and seven ``pclk`` cycles after the write completes. The next
+  start is then accepted as usual.
 * Reads and every write other than a held start complete with no wait state.
   Writes to ``STATUS`` and ``CONFIG`` and a write of 0 to ``CTRL`` have no
   effect. Any other offset completes with ``pslverr`` = 1 and reads 0.
 
 Each partition controller runs March C- on its four macros in parallel over
-rows 0 to 255, with a background of all zeros or all ones.
+rows 0 to 255. w0 writes all zeros and w1 all ones, so a finished run leaves
+every word 0.
 
 .. list-table::
    :header-rows: 1
@@ -633,9 +643,10 @@ rows 0 to 255, with a background of all zeros or all ones.
   ``mbist_start``, and ``mbist_fail`` is final one cycle before.
 * ``mbist_start`` and ``rst_n`` clear ``mbist_done`` and ``mbist_fail``.
   A start during a run restarts it.
-* A core reset during a run aborts it. ``busy`` falls, ``done`` stays 0, and
-  the last recorded result is kept. A core reset within about six ``pclk``
-  cycles after the controllers finish can abort the run in the same way, but a
-  failing memory is never recorded as a pass.
+* A core reset during a run aborts it. ``busy`` falls, and done and fail stay
+  0. A core reset asserted before done is recorded, at most two ``clk`` cycles
+  and six ``pclk`` cycles after the controllers finish, aborts the run in the
+  same way, and one asserted later leaves the result recorded. A failing memory
+  is never recorded as a pass.
 * After ``presetn`` the core BIST runs on and its result is not recorded. The
   next start restarts the controllers, whether or not they have finished.

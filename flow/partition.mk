@@ -4,7 +4,7 @@ PARTITION_THREADS = 6
 
 # Every RTL file except those of the top level.
 PARTITION_TOP_ONLY = atu.sv atu_request_buffer.sv atu_group.sv atu_serializer.sv atu_return.sv \
-	atu_apb.sv atu_mbist_control.sv atu_reset_sync.sv atu_clock_mux.sv
+	atu_apb.sv atu_mbist_control.sv atu_reset_sync.sv atu_sync_clear.sv atu_clock_mux.sv
 PARTITION_RTL = $(filter-out $(addprefix rtl/,$(PARTITION_TOP_ONLY)),$(sort $(wildcard rtl/*.sv)))
 PARTITION_SDC = $(sort $(wildcard flow/constraints/atu_partition_*.sdc))
 PARTITION_SYNTH_SDC = flow/constraints/atu_partition_func.sdc flow/constraints/atu_partition_common.sdc

@@ -442,6 +442,7 @@ module atu
   atu_mbist_control u_mbist_control (
     .clk            (core_clock),
     .rst_n          (core_reset_n),
+    .mbist_mode     (mbist_mode),
     .bist_run       (bist_run),
     .mbist_start    (mbist_start),
     .partition_done (partition_done),
@@ -454,6 +455,7 @@ module atu
   atu_apb u_apb (
     .pclk       (apb_clock),
     .rst_n      (apb_reset_n),
+    .core_rst_n (rst_n),
     .paddr      (paddr),
     .psel       (psel),
     .penable    (penable),

@@ -2,6 +2,7 @@
 module atu_apb (
   input  logic        pclk,
   input  logic        rst_n,
+  input  logic        core_rst_n,   // the core reset port, before its synchronizer
   input  logic [11:0] paddr,
   input  logic        psel,
   input  logic        penable,
@@ -26,6 +27,9 @@ module atu_apb (
   logic status_done;
   logic status_fail;
   logic ready;
+  logic ready_for_start;
+  logic start_held;
+  logic accepted;
   logic [1:0] settle_count;
   logic result_fail;
 
@@ -44,9 +48,12 @@ module atu_apb (
     .q(done_synchronized)
   );
 
-  atu_sync u_alive_sync (
+  // The core reset port clears the alive synchronizer at once, so a start write is held from the moment
+  // rst_n is asserted. core_alive stays 0 for 32 clk cycles after the reset, so both stages hold 0 when
+  // the clear is released.
+  atu_sync_clear u_alive_sync (
     .clk(pclk),
-    .rst_n(rst_n),
+    .clear_n(core_rst_n),
     .d(core_alive),
     .q(alive_synchronized)
   );
@@ -70,29 +77,34 @@ module atu_apb (
 
   // TRANSFER
   // pready, prdata and pslverr are flops loaded at the setup edge. A transfer with no wait
-  // therefore still completes in its first access cycle.
-  assign pending = psel && !(penable && ready);
-  assign completing = psel && penable && ready;
+  // therefore still completes in its first access cycle. A core reset asserted after that edge
+  // takes pready of a start down again through the cleared alive flops.
+  assign start_held = ready_for_start && !alive_synchronized;
+  assign accepted = ready && !start_held;
+  assign pending = psel && !(penable && accepted);
+  assign completing = psel && penable && accepted;
 
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       ready <= 1'b0;
+      ready_for_start <= 1'b0;
       prdata <= 32'h0000_0000;
       pslverr <= 1'b0;
     end else begin
       ready <= pending && (!start_request || start_allowed);
+      ready_for_start <= pending && start_request;
       prdata <= pending ? read_data : 32'h0000_0000;
       pslverr <= pending && !mapped;
     end
   end
 
   // Gate with the reset so that pready falls as soon as presetn is asserted, not at the next edge.
-  assign pready = ready && rst_n;
+  assign pready = accepted && rst_n;
 
   // BIST HANDSHAKE
   // bist_fail is stable from a cycle before bist_done rises and is sampled without a
-  // synchronizer, in the first cycle of synchronized done. A core reset clears bist_fail
-  // at once but reaches alive_synchronized up to three cycles later, so the result is
+  // synchronizer, in the first cycle of synchronized done. A core reset asserted close to
+  // that edge can clear bist_fail before the cleared alive flops are seen, so the result is
   // recorded only if the core is still alive three cycles after the sample.
   always_ff @(posedge pclk) begin
     if (!rst_n) begin

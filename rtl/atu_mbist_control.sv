@@ -2,6 +2,7 @@
 module atu_mbist_control (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       mbist_mode,
   input  logic       bist_run,
   output logic       mbist_start,
   input  logic [7:0] partition_done,
@@ -18,6 +19,7 @@ module atu_mbist_control (
   logic [ALIVE_DELAY_BITS-1:0] alive_count;
   logic [1:0] start_delay;
   logic armed;                     // every partition has dropped done since this start
+  logic refused;                   // a start in functional mode, which tests no macro
 
   atu_sync u_run_sync (
     .clk(clk),
@@ -60,9 +62,12 @@ module atu_mbist_control (
   // partition_done stays high from the last run until the start pulse reaches the partitions.
   // Done is taken only after every partition has been seen low from the fourth cycle after
   // the pulse, which allows two flops on the way to atu_mbist.
+  // With mbist_mode low the partitions' controllers are stopped, so the run is answered at once
+  // as done and failed. mbist_mode changes only during a core reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed <= 1'b0;
+      refused <= 1'b0;
       bist_done <= 1'b0;
       bist_fail <= 1'b0;
     end else begin
@@ -71,8 +76,9 @@ module atu_mbist_control (
       end else if (partition_done == 8'h00) begin
         armed <= 1'b1;
       end
-      bist_done <= run_synchronized && armed && (&partition_done);
-      bist_fail <= |partition_fail;
+      refused <= run_synchronized && (refused || (mbist_start && !mbist_mode));
+      bist_done <= run_synchronized && ((armed && (&partition_done)) || refused);
+      bist_fail <= (|partition_fail) || !mbist_mode;
     end
   end
 

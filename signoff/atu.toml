@@ -49,8 +49,8 @@ reason = "synthesis merges registers of equal next state: the same-dword matrice
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.rst_n_out"]
-reason = "two-flop reset synchronizer on the core clock"
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.rst_n_out", "u_apb.u_alive_sync.first_stage", "u_apb.u_alive_sync.q"]
+reason = "two-flop reset synchronizer on the core clock, and the clear of the two-flop core_alive synchronizer on pclk, which holds a start write from the moment rst_n is asserted; core_alive is 0 for 32 clk cycles after the reset, so both pclk flops hold 0 when the clear releases"
 
 [[crossing]]
 scheme = "reset"

@@ -19,9 +19,11 @@ set_timing_derate -late -net_delay 1.05
 
 # RESETS
 # rst_n and presetn assert asynchronously into their reset synchronizers, which release them on the clock.
-# Bound the assertion path to one core period and leave its removal check out, as for any asynchronous input.
+# rst_n also clears the APB side's two core-alive flops. Bound the assertion and recovery paths to one core
+# period and leave their removal checks out, as for any asynchronous input.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-# Removal is not checked on an asynchronous assertion, which the synchronizer retimes before release.
+# Removal is not checked. The synchronizers retime the release, and the core-alive flops hold 0 on both sides
+# of it, since core_alive stays 0 for 32 clk cycles after the core reset.
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # CLOCK DOMAIN CROSSINGS
