@@ -91,7 +91,7 @@ every cycle in which ``ret_valid`` is 1.
    * - ``ret_data``
      - out
      - 512
-     - pre-op value of lane ``k`` in bits ``[32k+31:32k]``, zero in lanes not in ``ret_lane_mask``
+     - pre-op value of lane ``k`` in bits ``[32k+31:32k]``, zero in lanes not in ``ret_lane_mask``, undefined while ``ret_valid`` is 0
    * - ``ret_tag``
      - out
      - 8
@@ -331,18 +331,22 @@ Request timing
 --------------
 
 A request is accepted at edge E0, the edge at which its last beat is accepted.
-With no earlier pass waiting for a bank that the request uses, a one-beat
-returning request returns its last beat at E10 (the edge that loads the
-``ret_`` register), and a compare-and-swap at E10 after its second beat, 11
-cycles after its first beat. The limit is 14 cycles.
-A request that waits behind earlier requests for the same banks returns later
-by the number of cycles that it waits.
+A request takes the serializer alone, from E2 at the earliest until its last
+pass. If the serializer is free at E2, a one-beat returning request returns its
+last beat by E10 (the edge that loads the ``ret_`` register), and a
+compare-and-swap at E10 after its second beat, 11 cycles after its first beat.
+A request that finds the serializer busy returns later by the number of cycles
+that it waits, whatever the banks of the requests ahead. The 14-cycle limit
+holds when no request in the unit has a bank conflict. A request behind one
+that has a conflict waits for all of its passes, since returns leave in request
+order.
 
 ``rst_n`` is released through a two-flop synchronizer, so the core leaves
 reset at the second rising edge of ``clk`` that samples ``rst_n`` high. In port
 terms ``req_ready`` is 0 up to and including the third such edge, and the
 first beat is accepted at the fourth. ``req_ready`` is also 0 while
-``mbist_mode`` is 1, and while the two-entry input buffer is full.
+``mbist_mode`` is 1, and while the two-entry input buffer is full. It is 1 at
+every other time.
 
 Throughput
 ~~~~~~~~~~
@@ -462,7 +466,8 @@ The top builds every pass to these rules, and the partition relies on them.
   current macro. If a partition's two groups hold more than ``N`` lanes
   together, only the group whose first lane is lower goes, and the other waits.
 * A returning request with no lanes issues one pass with no lane selected, in
-  its first cycle at the serializer, in either phase.
+  its first cycle at the serializer, in either phase. A non-returning request
+  with no lanes issues no pass and takes no cycle at the serializer.
 * If the current request has pending lanes but none in macro ``issue_phase``,
   the cycle has no pass.
 
@@ -545,8 +550,9 @@ first cycle after it.
 
 ``presetn`` alone clears the APB registers and leaves the core running,
 atomics and any BIST included. ``pready`` is 0 while the APB side is in reset,
-so no transfer completes then. A BIST that was started before ``presetn``
-finishes, but its result is not recorded.
+so no transfer completes then. A transfer that ``presetn`` interrupts
+completes with one wait state after the reset ends. A BIST that was started
+before ``presetn`` finishes, but its result is not recorded.
 
 Memory BIST and APB registers
 -----------------------------

@@ -348,9 +348,11 @@ register drives the OR merge back along the spine within the same split.
 Test and memory BIST
 --------------------
 
-Every flop except the reset synchronizers is a scan flop. Each partition has 4
-chains, and the top has 16, each made of two partition chains and a share of
-the top's flops, with a lockup latch where a chain crosses clock trees. In
+Every flop is a scan flop except those with an asynchronous clear: the two
+reset synchronizers and the APB side's ``core_alive`` synchronizer. Each
+partition has 4 chains, and the top has 16, each made of two partition chains
+and a share of the top's flops, with a lockup latch where a chain crosses clock
+trees. In
 shift mode ``scan_mode`` and ``scan_en`` are 1 and clock muxes give
 ``scan_clk`` to the core and APB trees. The BIST controller's clock gate takes
 ``scan_en`` on its test enable.
