@@ -62,7 +62,7 @@
       "+test=mixed",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=mbist",
+      "+test=mbist +pclk_period_ns=11.07",
       "+test=mbist_fault +sram_fault_path=u_partition_7*u_sram_1_1 +sram_fault_row=255 +sram_fault_bit=5 +sram_fault_count=5",
       "+test=random"
     ],

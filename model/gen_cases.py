@@ -39,6 +39,7 @@ RESET_CYCLES = 6  # usual rst_n pulse before a request, in clk cycles
 WORKLOAD_REQUESTS = 1320
 WORKLOAD_SEED = 0x2545F491
 WORKLOAD_SAMPLE = 64
+VIRUS_OPERAND = 0x3FAAAAAA  # the power virus alternates it with its complement, 0xC0555555
 
 # OP MIXES OF THE SPREAD BLOCKS
 FP_ADD_ONLY = 0
@@ -91,8 +92,11 @@ def workload_requests(count, seed, mix=FP_ADD_ONLY):
         for k in range(LANES):
             state = xorshift(state)
             addresses.append(((state & 0x3FF) << 6) | (banks[k] << 2) | ((state >> 10) & 3))
-            state = xorshift(state)
-            operands.append((state & 0x807FFFFF) | ((118 + ((state >> 23) & 15)) << 23))
+            if mix == ALTERNATING:
+                state = xorshift(state)
+                operands.append((state & 0x807FFFFF) | ((118 + ((state >> 23) & 15)) << 23))
+            else:
+                operands.append(VIRUS_OPERAND ^ (0xFFFFFFFF if number % 2 else 0))
         op = ADD if mix == ALTERNATING and number % 2 else FADD
         yield Request(op, False, 0xFFFF, addresses, operands, tag=number & 0xFF)
 
@@ -897,6 +901,21 @@ def latency(tree_inputs):
         case.add(case.request(ADD, True, {0: target}), gap=gap)
         case.add(case.request(XCHG, True, {}))
         case.add(case.request(XCHG, True, {7: target}))
+
+    # Back-to-back returning requests, each with one lane in every bank, so that no request has a bank
+    # conflict of its own: three one-beat requests and a compare-and-swap from idle, then a stream with a
+    # beat offered in every cycle.
+    first_back_to_back = len(used)
+    burst = [(op, spread((0, 1))) for op in (ADD, XCHG, FADD, CAS)]
+    returning_ops = (ADD, SMIN, SMAX, UMIN, UMAX, AND, OR, XOR, XCHG, FADD, FMIN, FMAX, CAS, LOAD)
+    stream = [(case.rng.choice(returning_ops), spread((0, 1))) for _ in range(16)]
+    case.initialise(dict.fromkeys(used[first_back_to_back:]), gap=gap)
+    for plans, first_gap in ((burst, gap), (stream, gap)):
+        for number, (op, lanes) in enumerate(plans):
+            compares = None
+            if op == CAS:
+                compares = {k: case.model.read(d) for k, d in lanes.items() if k % 2 == 0}
+            case.add(case.request(op, True, lanes, compares=compares), MEASURE, first_gap if number == 0 else 0)
     case.read_back()
     return case
 

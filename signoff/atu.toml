@@ -95,3 +95,9 @@ reason = "the only writable field is CTRL's start bit, pwdata[0]; STATUS and CON
 what = "unread_input"
 names = ["req_addr[0]", "req_addr[1]", "req_addr[16]", "req_addr[17]", "req_addr[32]", "req_addr[33]", "req_addr[48]", "req_addr[49]", "req_addr[64]", "req_addr[65]", "req_addr[80]", "req_addr[81]", "req_addr[96]", "req_addr[97]", "req_addr[112]", "req_addr[113]", "req_addr[128]", "req_addr[129]", "req_addr[144]", "req_addr[145]", "req_addr[160]", "req_addr[161]", "req_addr[176]", "req_addr[177]", "req_addr[192]", "req_addr[193]", "req_addr[208]", "req_addr[209]", "req_addr[224]", "req_addr[225]", "req_addr[240]", "req_addr[241]"]
 reason = "atomics are dword operations, so each lane's addr[1:0] is ignored (bits 0 and 1 of every 16-bit lane address)"
+
+# POWER
+# The workload's steady state, after its warm-up and before its drain, as the run prints it.
+[power]
+from_ns = "workload_window_start_ns"
+to_ns = "workload_window_end_ns"

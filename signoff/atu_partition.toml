@@ -63,3 +63,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops and the four chains are stitched after global placement, so the RTL and the synthesized netlist have neither"
+
+# POWER
+# The workload's steady state, after its warm-up and before its drain, as the run prints it.
+[power]
+from_ns = "workload_window_start_ns"
+to_ns = "workload_window_end_ns"

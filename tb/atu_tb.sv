@@ -17,7 +17,10 @@ module atu_tb;
   localparam real THROUGHPUT_TARGET = 8.0;
   localparam int BIST_CYCLES = 10 * 256;
   localparam int ALIVE_DELAY = 32;      // clk cycles from the end of a core reset to core_alive
-  localparam real PCLK_PERIOD = 10.0;
+  localparam int MARCH_DONE_CLK = 2570;  // done at most this many clk cycles and DONE_PCLK after the start
+  localparam int REFUSED_DONE_CLK = 6;   // the same for a start written with mbist_mode low
+  localparam int DONE_PCLK = 7;
+  localparam logic [31:0] VIRUS_OPERAND = 32'h3FAA_AAAA;
   localparam logic [11:0] CTRL = 12'h000;
   localparam logic [11:0] STATUS = 12'h004;
   localparam logic [11:0] CONFIG = 12'h008;
@@ -142,9 +145,14 @@ module atu_tb;
   end
 
   // The APB and scan clocks start off the core grid so that no edges meet.
+  real pclk_period_ns = 10.0;
+
   initial begin
+    if (!$value$plusargs("pclk_period_ns=%f", pclk_period_ns)) begin
+      pclk_period_ns = 10.0;
+    end
     #2.9;
-    forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
+    forever #(pclk_period_ns / 2.0) pclk = ~pclk;
   end
 
   initial begin
@@ -581,11 +589,16 @@ module atu_tb;
       request.op = (mix == ALTERNATING && number % 2 == 1) ? OP_ADD : OP_FADD;
       request.mask = 16'hFFFF;
       request.tag = 8'(number);
+      // The FP32 add virus flips every operand bit from one request to the next.
       for (int k = 0; k < LANES; k++) begin
         state = xorshift(state);
         request.address[16 * k +: 16] = {state[9:0], banks[k], state[11:10]};
-        state = xorshift(state);
-        request.operand[32 * k +: 32] = {state[31], 8'(118 + int'(state[26:23])), state[22:0]};
+        if (mix == ALTERNATING) begin
+          state = xorshift(state);
+          request.operand[32 * k +: 32] = {state[31], 8'(118 + int'(state[26:23])), state[22:0]};
+        end else begin
+          request.operand[32 * k +: 32] = (number % 2 == 0) ? VIRUS_OPERAND : ~VIRUS_OPERAND;
+        end
       end
       offer_queue.push_back(request);
     end
@@ -690,6 +703,8 @@ module atu_tb;
   // APB
   // One process makes every transfer, so that its steps are built once.
   logic apb_core_reset_check = 1'b0;
+  string held_start = "";
+  real setup_edge_ns = 0.0;
   real transfer_end_ns = 0.0;
   int apb_requested = 0;
   int apb_completed = 0;
@@ -710,13 +725,14 @@ module atu_tb;
       paddr = apb_address;
       pwdata = apb_write_data;
       @(posedge pclk);
+      setup_edge_ns = $realtime;
       @(negedge pclk);
       penable = 1'b1;
       waited = 0;
       forever begin
         @(posedge pclk);
         if (apb_core_reset_check && !rst_n && pready) begin
-          fail("pready high for a start write while the core is in reset");
+          fail($sformatf("pready high while the core is in reset, for a start written %s", held_start));
         end
         if (pready) begin
           break;
@@ -814,7 +830,7 @@ module atu_tb;
     end
     #(real'(ALIVE_DELAY) * period_ns);
     @(posedge pclk);
-    alive_bound_ns = $realtime + 2.0 * PCLK_PERIOD;
+    alive_bound_ns = $realtime + 2.0 * pclk_period_ns;
   endtask
 
   task automatic check_alive_bound(input string when);
@@ -852,6 +868,109 @@ module atu_tb;
     end
     fail_bit = data[1];
     cycles = ($realtime - start_ns) / period_ns;
+  endtask
+
+  // STATUS AT A GIVEN TIME
+  // prdata is loaded at the setup edge, so a read shows done only if done was set at an earlier pclk edge.
+  // Requested 1 ps less than half a pclk cycle before time_ns, the read has its setup edge at the first
+  // edge after time_ns, also when an edge falls exactly at time_ns.
+  task automatic read_status_after(input real time_ns, output logic [2:0] status);
+    logic [31:0] data;
+    real request_ns;
+    request_ns = time_ns - pclk_period_ns / 2.0 + 0.001;
+    if ($realtime > request_ns) begin
+      fail($sformatf("STATUS read for %0.1f ns requested too late", time_ns));
+    end
+    #(request_ns - $realtime);
+    apb_read(STATUS, data);
+    if (setup_edge_ns <= time_ns || setup_edge_ns > time_ns + pclk_period_ns + 0.001) begin
+      fail($sformatf("STATUS read for %0.1f ns has its setup edge at %0.1f ns", time_ns, setup_edge_ns));
+    end
+    status = data[2:0];
+  endtask
+
+  // On a miss the polls go on, so that the message says when done came.
+  task automatic expect_done_by(input real written_ns, input int bound_clk, input logic [2:0] want,
+                                input string when);
+    logic [31:0] data;
+    logic [2:0] status;
+    real bound_ns;
+    bound_ns = written_ns + real'(bound_clk) * period_ns + real'(DONE_PCLK) * pclk_period_ns;
+    read_status_after(bound_ns, status);
+    if (status == want) begin
+      return;
+    end
+    data = 32'(status);
+    while (!data[0] && $realtime - written_ns < 8.0 * real'(BIST_CYCLES) * period_ns) begin
+      apb_read(STATUS, data);
+    end
+    fail($sformatf("STATUS %h %s, %0d clk and %0d pclk cycles after the start write, expected %h (%h at %0.1f ns after it)",
+                   status, when, bound_clk, DONE_PCLK, want, data[2:0], setup_edge_ns - written_ns));
+  endtask
+
+  // Checks the March C- run of the start write that has just completed. Done cannot come before the
+  // partitions finish, so STATUS still shows busy alone a pclk cycle before BIST_CYCLES have passed.
+  task automatic expect_march_run(input logic fail_bit, input string when);
+    logic [2:0] status;
+    real written_ns;
+    written_ns = transfer_end_ns;
+    read_status_after(written_ns + real'(BIST_CYCLES) * period_ns - pclk_period_ns, status);
+    if (status != 3'b100) begin
+      fail($sformatf("STATUS %h before memory BIST %s could finish, expected busy alone", status, when));
+    end
+    expect_done_by(written_ns, MARCH_DONE_CLK, {1'b0, fail_bit, 1'b1}, {"after memory BIST ", when});
+  endtask
+
+  // A start written with mbist_mode low tests no macro and ends as a failed run, and so does the next.
+  task automatic expect_refused_starts();
+    repeat (2) begin
+      apb_write(CTRL, 32'h1);
+      expect_done_by(transfer_end_ns, REFUSED_DONE_CLK, 3'b011, "after a start with mbist_mode low");
+    end
+  endtask
+
+  // CORE RESET AGAINST A START WRITE
+  // rst_n falls offset_ns after pclk edge P0 and stays low past P4. The write is requested after P1, so
+  // its setup phase ends at P2 and its access phase is sampled from P3.
+  task automatic start_across_core_reset(input real offset_ns);
+    held_start = $sformatf("as rst_n fell %0.2f pclk cycles after P0", offset_ns / pclk_period_ns);
+    @(posedge pclk);
+    fork
+      begin
+        #(offset_ns);
+        rst_n = 1'b0;
+      end
+      begin
+        @(posedge pclk);
+        #(pclk_period_ns / 4.0);
+        apb_core_reset_check = 1'b1;
+        apb_write(CTRL, 32'h1);
+        apb_core_reset_check = 1'b0;
+      end
+      begin
+        repeat (4) begin
+          @(posedge pclk);
+        end
+        tick();
+        rst_n = 1'b1;
+        find_alive_bound();
+      end
+    join
+    check_alive_bound(held_start);
+  endtask
+
+  // The write is requested as a one-cycle core reset begins, so it completes after the reset has ended.
+  task automatic start_after_short_core_reset();
+    rst_n = 1'b0;
+    fork
+      apb_write(CTRL, 32'h1);
+      begin
+        tick();
+        rst_n = 1'b1;
+        find_alive_bound();
+      end
+    join
+    check_alive_bound("as a one-cycle core reset began");
   endtask
 
   // TESTS
@@ -952,13 +1071,18 @@ module atu_tb;
         // setup phase in the first pclk cycle after the reset
         expect_status(3'b000, "right after APB reset");
         check_registers();
+
+        // starts in functional mode while atomics are in flight
+        expect_refused_starts();
+        if (offer_queue.size() == 0 && !offer_busy) begin
+          fail("core traffic ended before the starts with mbist_mode low were over");
+        end
       end
     join
   endtask
 
   task automatic run_mbist();
-    logic fail_bit;
-    real cycles;
+    real offsets [4] = '{0.25, 1.5, 2.25, 2.75};   // in pclk cycles after P0
 
     // The first request waits at the port through the whole mode.
     start_resets(1'b1, 1'b0);
@@ -967,18 +1091,15 @@ module atu_tb;
     expect_status(3'b000, "before memory BIST");
 
     apb_write(CTRL, 32'h1);
-    poll_done(fail_bit, cycles);
-    if (fail_bit) begin
-      fail("memory BIST failed on fault-free macros");
-    end
-
+    expect_march_run(1'b0, "on fault-free macros");
     apb_write(CTRL, 32'h1);
-    poll_done(fail_bit, cycles);
-    if (fail_bit) begin
-      fail("second memory BIST failed on fault-free macros");
-    end
-    if (cycles < real'(BIST_CYCLES / 2)) begin
-      fail($sformatf("second memory BIST reported done after %0.0f cycles, before it could finish", cycles));
+    expect_march_run(1'b0, "started right after the first");
+
+    // start writes that meet the assertion of a core reset
+    foreach (offsets[i]) begin
+      wait_cycles(100);
+      start_across_core_reset(offsets[i] * pclk_period_ns);
+      expect_march_run(1'b0, $sformatf("started as rst_n fell %0.2f pclk cycles after P0", offsets[i]));
     end
 
     // a core reset inside the mode keeps the result
@@ -1009,7 +1130,7 @@ module atu_tb;
     play(request_count);
     finish_traffic();
     wait_cycles(BIST_CYCLES);
-    expect_result(1'b0, 1'b0, "after the aborted memory BIST");
+    expect_status(3'b000, "after the aborted memory BIST");
   endtask
 
   task automatic run_mbist_fault();
@@ -1030,6 +1151,7 @@ module atu_tb;
     // start written while the core is still in reset
     fork
       begin
+        held_start = "during a core reset";
         apb_core_reset_check = 1'b1;
         apb_write(CTRL, 32'h1);
         apb_core_reset_check = 1'b0;
@@ -1049,6 +1171,11 @@ module atu_tb;
       fail("memory BIST missed the injected fault");
     end
     expect_status(3'b011, "after the failing run");
+
+    // start written across a one-cycle core reset
+    wait_cycles(100);
+    start_after_short_core_reset();
+    expect_march_run(1'b0, "started as a one-cycle core reset began");
 
     // a start during a run is held until that run has finished
     apb_write(CTRL, 32'h1);

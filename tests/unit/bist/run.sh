@@ -14,6 +14,7 @@ test -f "$kit_cells"
 rtl=(
   "$root/rtl/atu_pkg.sv"
   "$root/rtl/atu_sync.sv"
+  "$root/rtl/atu_sync_clear.sv"
   "$root/rtl/atu_reset_sync.sv"
   "$root/rtl/atu_clock_gate.sv"
   "$root/rtl/atu_clock_mux.sv"
@@ -28,7 +29,7 @@ bench=(
 )
 options=(-Wno-SPECIFYIGN -Wno-UNUSEDPARAM --timescale 1ns/1ps "$here/lint.vlt")
 
-for top in atu_apb atu_mbist_control atu_mbist atu_reset_sync atu_clock_gate atu_clock_mux; do
+for top in atu_apb atu_mbist_control atu_mbist atu_reset_sync atu_sync_clear atu_clock_gate atu_clock_mux; do
   verilator --lint-only -Wall "${options[@]}" --top-module "$top" "${rtl[@]}" -v "$kit_cells" \
     > "$build/lint_$top.log"
 done

@@ -81,6 +81,7 @@ module tb_bist;
   atu_apb u_apb (
     .pclk(pclk),
     .rst_n(apb_rst_n),
+    .core_rst_n(rst_n_pin),
     .paddr(paddr),
     .psel(psel),
     .penable(penable),
@@ -98,6 +99,7 @@ module tb_bist;
   atu_mbist_control u_control (
     .clk(clk),
     .rst_n(core_rst_n),
+    .mbist_mode(mbist_mode),
     .bist_run(bist_run),
     .mbist_start(mbist_start),
     .partition_done(partition_done),
@@ -195,9 +197,12 @@ module tb_bist;
       start_seen = 1'b1;
       runs_at_start = runs_completed();
     end
-    if (bist_done && !done_before) begin
+    if (bist_done && !done_before && mbist_mode) begin
       check(start_seen && runs_completed() > runs_at_start,
             "bist_done rises only after a whole run since the start");
+    end
+    if (bist_done && !done_before && !mbist_mode) begin
+      check(bist_fail, "bist_done with mbist_mode low comes with bist_fail");
     end
     done_before = bist_done;
   end
@@ -484,6 +489,59 @@ module tb_bist;
       check(status[2:0] == 3'b011 || status[2:0] == 3'b000,
             $sformatf("core reset %0d ns after done: no pass recorded", 1 + 7 * offset));
     end
+
+    // START WRITE MEETING A CORE RESET IN ITS ACCESS PHASE
+    // ready was loaded at the setup edge, before rst_n fell, so only the cleared alive flops hold the write.
+    #100;
+    runs_before = runs_completed();
+    write_complete = 1'b0;
+    fork
+      begin
+        apb_write(CTRL, 32'h1, waits);
+        complete_time = $realtime;
+        write_complete = 1'b1;
+      end
+      begin
+        wait (psel && penable);
+        #2;
+        rst_n_pin = 1'b0;
+        #100;
+        check(!write_complete, "start meeting a core reset is held during the reset");
+        rst_n_pin = 1'b1;
+        release_time = $realtime;
+      end
+    join
+    check(complete_time > release_time + 40.0, "start meeting a core reset completes only after core_alive rises");
+    wait_finished(status);
+    check(status[2:0] == 3'b001, "start meeting a core reset: done without fail");
+    check(runs_completed() == runs_before + 1, "start meeting a core reset: one complete run");
+
+    // START WITH MBIST_MODE LOW
+    // The partitions' clocks stop with the mode, so the core answers the start at once as a failed run.
+    rst_n_pin = 1'b0;
+    #20;
+    mbist_mode = 1'b0;
+    #20;
+    rst_n_pin = 1'b1;
+    #400;
+    runs_before = runs_completed();
+    for (int start = 0; start < 2; start++) begin
+      apb_write(CTRL, 32'h1, waits);
+      check(waits < 10, "start with mbist_mode low waits only for the handshake to return to idle");
+      #80;
+      apb_read(STATUS, status);
+      check(status[2:0] == 3'b011, "start with mbist_mode low: done with fail");
+    end
+    check(runs_completed() == runs_before, "start with mbist_mode low: no March C- run");
+    rst_n_pin = 1'b0;
+    #20;
+    mbist_mode = 1'b1;
+    #20;
+    rst_n_pin = 1'b1;
+    #400;
+    start_bist();
+    wait_finished(status);
+    check(status[2:0] == 3'b001, "back in BIST mode: done without fail");
 
     // SUMMARY
     check(checker_errors() == 0, "March C- access order and result timing in every partition");
