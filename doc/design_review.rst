@@ -126,18 +126,24 @@ Second review
      - high
      - Same fix as DR-1. A compare-and-swap issues in two cycles. In the
        case's second part, three spread requests ahead of the compare-and-swap
-       use the same 16 banks, so it waits on bank conflicts, which the
-       14-cycle limit leaves out.
-     - ``latency``, ``mixed``, front-end unit bench (2.000 issue cycles per
-       spread compare-and-swap)
+       have no bank conflict. The compare-and-swap waits a cycle for
+       ``req_ready`` and returns its last beat 12 cycles after its first at
+       N = 2, within the 14-cycle limit.
+     - ``latency`` (back-to-back requests from idle, worst 12 cycles),
+       ``mixed``, front-end unit bench (2.000 issue cycles per spread
+       compare-and-swap)
    * - DR-14
      - A BIST start written during core reset is accepted and lost, and a
        second start can read the first run's done.
      - high
      - The start write is held with ``pready`` low until the core is out of
-       reset and the previous four-phase handshake has ended. Done is taken only
-       while the start handshake is open.
-     - ``mbist``, ``mbist_fault``
+       reset and the previous four-phase handshake has ended. ``rst_n`` clears
+       the APB side's ``core_alive`` synchronizer at once, so the hold begins
+       as the reset is asserted, also in a write's access phase. Done is taken
+       only while the start handshake is open.
+     - ``mbist`` (a start swept across the assertion of ``rst_n`` at a
+       ``pclk`` of 11.07 ns), ``mbist_fault`` (a start after a one-cycle core
+       reset), BIST unit bench
    * - DR-15
      - A returning request with an empty lane mask makes no pass, so its tag
        never returns.
