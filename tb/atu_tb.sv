@@ -840,20 +840,34 @@ module atu_tb;
     end
   endtask
 
-  // Polls until done, and returns the time from the call in clk cycles.
+  // Polls until done, and returns the time from the call in clk cycles. The setup edges of the
+  // last busy read and of the done read are kept as pclk cycles after the start write.
+  int busy_edge = 0;
+  int done_edge = 0;
+
+  function automatic int pclk_cycles(input real from_ns, input real to_ns);
+    return int'((to_ns - from_ns) / pclk_period_ns);
+  endfunction
+
   task automatic poll_done(output logic fail_bit, output real cycles);
     logic [31:0] data;
     logic busy_seen;
     real start_ns;
+    real written_ns;
     start_ns = $realtime;
+    written_ns = transfer_end_ns;
     busy_seen = 1'b0;
     forever begin
       apb_read(STATUS, data);
       if (data[0]) begin
+        done_edge = pclk_cycles(written_ns, setup_edge_ns);
         break;
       end
       if (data[1]) begin
         fail("STATUS shows fail without done");
+      end
+      if (data[2]) begin
+        busy_edge = pclk_cycles(written_ns, setup_edge_ns);
       end
       busy_seen = busy_seen | data[2];
       if ($realtime - start_ns > 8.0 * real'(BIST_CYCLES) * period_ns) begin
@@ -971,6 +985,68 @@ module atu_tb;
       end
     join
     check_alive_bound("as a one-cycle core reset began");
+  endtask
+
+  // CORE RESET AGAINST THE RECORDING OF DONE
+  // Starts a March C- run and asserts rst_n a quarter pclk cycle before the given edge after the
+  // start write. The read set up at that edge still shows STATUS as it was before the reset, so
+  // a busy read means that the reset came before done was recorded.
+  task automatic reset_before_edge(input int reset_edge, output logic [2:0] status_before);
+    logic [31:0] data;
+    real written_ns;
+    string when;
+    apb_write(CTRL, 32'h1);
+    written_ns = transfer_end_ns;
+    fork
+      read_status_after(written_ns + real'(reset_edge - 1) * pclk_period_ns, status_before);
+      begin
+        #(written_ns + (real'(reset_edge) - 0.25) * pclk_period_ns - $realtime);
+        rst_n = 1'b0;
+        wait_cycles(4);
+        rst_n = 1'b1;
+      end
+    join
+    apb_read(STATUS, data);
+
+    when = $sformatf("after rst_n was asserted a quarter pclk cycle before pclk edge %0d after a start write", reset_edge);
+    if (status_before == 3'b100 && data[2:0] != 3'b000) begin
+      fail($sformatf("STATUS %h %s, where STATUS still read busy, expected the run aborted (0)", data[2:0], when));
+    end
+    if (status_before != 3'b100 && (!status_before[0] || status_before[2])) begin
+      fail($sformatf("STATUS %h at pclk edge %0d after a start write, expected busy alone or done", status_before, reset_edge));
+    end
+    if (status_before != 3'b100 && data[2:0] != status_before) begin
+      fail($sformatf("STATUS %h %s, where STATUS already read %h, expected the result kept", data[2:0], when, status_before));
+    end
+  endtask
+
+  // The reset moves one pclk edge later each run, from the edge after the polled run's last busy
+  // read, until the read before it shows done. The last two runs then have their resets in the
+  // cycles just before and just after the edge that records done. The polled run is a guide only,
+  // because it shares the clk phase of these runs at a pclk period of exactly eight clk cycles.
+  task automatic reset_across_done();
+    logic [2:0] status_before;
+    int reset_edge;
+    reset_edge = busy_edge + 1;
+    reset_before_edge(reset_edge, status_before);
+
+    // done recorded at busy_edge itself
+    if (status_before != 3'b100) begin
+      reset_before_edge(busy_edge, status_before);
+      if (status_before != 3'b100) begin
+        fail($sformatf("STATUS %h at pclk edge %0d after a start write, where the polled run read busy",
+                       status_before, busy_edge));
+      end
+      return;
+    end
+
+    while (status_before == 3'b100) begin
+      if (reset_edge >= done_edge) begin
+        fail($sformatf("STATUS busy at pclk edge %0d after a start write, where the polled run read done", reset_edge));
+      end
+      reset_edge++;
+      reset_before_edge(reset_edge, status_before);
+    end
   endtask
 
   // TESTS
@@ -1201,6 +1277,9 @@ module atu_tb;
     expect_result(1'b0, 1'b0, "right after APB reset");
     wait_cycles(BIST_CYCLES + 200);
     expect_status(3'b000, "after a run that APB reset cut off from STATUS");
+
+    // core reset just before and just after done is recorded
+    reset_across_done();
   endtask
 
   // MAIN
