@@ -275,12 +275,46 @@ foreach iterm $gate_pins {
   lassign [$iterm getAvgXY] found x y
   dict lappend half_gates [expr {$x < $centre_x ? "west" : "east"}] $iterm
 }
+# A feed buffer at a computed point can stand over a pair of the grid's M3 straps, whose via stacks rise to the
+# spine's M6 straps between its input and output pins. On the layout of run make-signoff-8 the west gate feed
+# stood so, and with the trunk's spacing on both of its nets the global route after timing repair overflowed
+# there (GRT-0232, 200 of 18 tracks used). Gate feeds and feed repeaters therefore move east until no M3 strap
+# lies within strap_margin of them.
+set strap_margin 1.0             ;# um
+set m3_straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M3"} continue
+      lappend m3_straps [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+set m3_straps [lsort -unique $m3_straps]
+set feed_width [[[ord::get_db] findMaster $trunk_buffer] getWidth]
+proc clear_of_straps {x} {
+  set margin [expr {$::strap_margin * $::dbu}]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach strap $::m3_straps {
+      lassign $strap low high
+      if {$x < $high + $margin && $x + $::feed_width > $low - $margin} {
+        set x [expr {$high + $margin}]
+        set moved 1
+      }
+    }
+  }
+  return $x
+}
+
 # The gate feed is a BUFx24: the BUFx12 of run make-signoff-3 took 44.5 ps at SS to its five gates, flat and
 # extracted.
 set gate_feed_nets {}
 dict for {half pins} $half_gates {
+  lassign [centroid $pins] gate_x gate_y
   set gate_net [clock_buffer $block $trunk_buffer clock_gates_$half [dict get $feed_nets $half] \
-    {*}[centroid $pins]]
+    [clear_of_straps $gate_x] $gate_y]
   foreach iterm $pins {
     $iterm connect $gate_net
   }
@@ -319,7 +353,7 @@ dict for {half feed} $feed_nets {
     }
   }
   if {$far eq "" || [distance $far $driver] <= $feed_reach * $dbu} continue
-  set repeater_point [list [expr {([lindex $driver 0] + [lindex $far 0]) / 2.0}] $centre_y]
+  set repeater_point [list [clear_of_straps [expr {([lindex $driver 0] + [lindex $far 0]) / 2.0}]] $centre_y]
   set repeater_net [clock_buffer $block $trunk_buffer clock_registers_${half}_repeater $feed {*}$repeater_point]
   set moved 0
   foreach load $loads {
