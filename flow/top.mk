@@ -198,3 +198,25 @@ $(TOP_BUILD)/final/6_final.gds: $(TOP_BUILD)/final/6_final.odb $(TOP_ABSTRACT_DI
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=atu -rd in_def=$(TOP_BUILD)/final/6_final.def \
 	  -rd in_files="$(TOP_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/final/klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/6_gds.log 2>&1
+
+# HAND-OFF VIEWS
+# Each corner's Liberty is written in a session of its own, because with several corners loaded the fast view gets
+# the slow delays. Each mode's SDC is written back by the timer after it has read the mode's constraints.
+TOP_VIEW_DIR = $(TOP_BUILD)/views
+TOP_HANDOFF = $(TOP_VIEW_DIR)/atu.lef $(foreach corner,slow typical fast,$(TOP_VIEW_DIR)/atu_$(corner).lib) \
+	$(foreach mode,func shift mbist,$(TOP_VIEW_DIR)/atu_$(mode).sdc)
+
+top-final: $(TOP_HANDOFF)
+
+$(TOP_BUILD)/stamps/handoff: $(TOP_BUILD)/final/6_final.odb top-force
+	scripts/stamp.sh $@ $< $(TOP_BUILD)/final/6_final.spef flow/top/views.tcl flow/top/views.sdc flow/top/corners.tcl \
+	  $(TOP_SDC) $(TOP_ABSTRACT)
+
+$(TOP_VIEW_DIR)/atu.lef: $(TOP_BUILD)/stamps/handoff
+	VIEW=lef TOP_VIEW_DIR=$(TOP_VIEW_DIR) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/views_lef.log flow/top/views.tcl
+
+$(TOP_VIEW_DIR)/atu_%.lib: $(TOP_BUILD)/stamps/handoff
+	VIEW=$* TOP_VIEW_DIR=$(TOP_VIEW_DIR) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/views_$*.log flow/top/views.tcl
+
+$(TOP_VIEW_DIR)/atu_%.sdc: $(TOP_BUILD)/stamps/handoff
+	VIEW=$* TOP_VIEW_DIR=$(TOP_VIEW_DIR) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/views_$*.log flow/top/views.tcl

@@ -12,6 +12,7 @@ top_spef=build/atu/final/6_final.spef
 partition_netlist=build/atu_partition/final/6_final.v
 partition_spef=build/atu_partition/final/6_final.spef
 modes="func shift mbist"
+kit_clock_gates=0
 work=
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -54,6 +55,7 @@ run_session() {
   local mode=$1 corner=$2 folder=$3
   FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_REPORTS=$folder/reports FLAT_TOP_NETLIST=$top_netlist \
     FLAT_TOP_SPEF=$top_spef FLAT_PARTITION_NETLIST=$partition_netlist FLAT_PARTITION_SPEF=$partition_spef \
+    FLAT_KIT_CLOCK_GATES=$kit_clock_gates \
     timeout 1800 sta -no_splash -threads 2 -exit scripts/flat_timing.tcl > "$folder/${mode}_$corner.log" 2>&1 \
     && echo 0 > "$folder/${mode}_$corner.status" || echo $? > "$folder/${mode}_$corner.status"
 }
@@ -68,13 +70,14 @@ check_session() {
     "^FLAT (SETUP|HOLD) $mode $corner wns_ps $number tns_ps $number (PASS|FAIL)$"
     "^FLAT PATH (setup|hold) $mode $corner slack_ps $number from [^ ]+ to [^ ]+$"
     "^FLAT REFERENCE $mode $corner [^ ]+ [^ ]+$"
+    "^FLAT REGISTERS $mode $corner timed [0-9]+ unclocked [0-9]+ held_gates [0-9]+ (PASS|FAIL)$"
     "^FLAT ARRIVAL $corner [^ ]+ registers [0-9]+ early_ps $number $number late_ps $number $number spread_ps $number$"
     "^FLAT BUDGET $corner clk mean_all_ps $number mean_top_ps $number$"
     "^FLAT SKEW $corner report_clock_skew setup_ps $number hold_ps $number$"
     "^FLAT CLOCK $corner insertion_ps $number skew_ps $number (PASS|FAIL)$"
     "^FLAT DONE $mode $corner seconds [0-9]+$"
   )
-  local counted=("^FLAT SETUP " "^FLAT HOLD " "^FLAT PATH setup " "^FLAT PATH hold " "^FLAT DONE ")
+  local counted=("^FLAT SETUP " "^FLAT HOLD " "^FLAT PATH setup " "^FLAT PATH hold " "^FLAT REGISTERS " "^FLAT DONE ")
   if [ "$mode" = func ]; then
     counted+=("^FLAT BUDGET " "^FLAT SKEW " "^FLAT CLOCK ")
     [ "$(grep -c "^FLAT ARRIVAL " "$log")" -eq 11 ] || problem=${problem:-"expected 11 arrival groups"}
@@ -117,10 +120,11 @@ run_all() {
 }
 
 # SELF-TEST
-# A partition instance bound to a cell that does not exist must stop the link, and a partition SPEF with one
-# leaf clock net slowed must fail on skew in a session that otherwise runs through.
+# A partition instance bound to a cell that does not exist must stop the link. A partition SPEF with one leaf
+# clock net slowed must fail on skew, and the kit's clock gate views as shipped must leave registers unclocked in
+# shift, each in a session that otherwise runs through.
 if [ "$self_test" -eq 1 ]; then
-  mkdir -p "$work/unlinked" "$work/slow_clock_net"
+  mkdir -p "$work/unlinked" "$work/slow_clock_net" "$work/kit_clock_gates"
   sed -f $unlinked_partition "$top_netlist" > "$work/unlinked/top.v"
   cmp -s "$top_netlist" "$work/unlinked/top.v" && fail "$unlinked_partition changed nothing"
   tclsh $slow_clock_net "$partition_spef" "$work/slow_clock_net/partition.spef" || fail "$slow_clock_net stopped"
@@ -133,8 +137,11 @@ if [ "$self_test" -eq 1 ]; then
     exit 1
   fi
 
+  partition_spef=$work/slow_clock_net/partition.spef run_session func slow "$work/slow_clock_net" &
+  kit_clock_gates=1 run_session shift slow "$work/kit_clock_gates" &
+  wait || true
+
   # The top alone may miss the skew limit, so the slowed net must also show in the partitions' own spread.
-  partition_spef=$work/slow_clock_net/partition.spef run_session func slow "$work/slow_clock_net"
   status=0
   check_session func slow "$work/slow_clock_net" || status=$?
   spread=$(awk '/^FLAT ARRIVAL slow u_partition_/ {print $NF}' "$work/slow_clock_net/func_slow.log" | sort -g | tail -1)
@@ -143,14 +150,22 @@ if [ "$self_test" -eq 1 ]; then
     echo "SELF-TEST FAIL: the slowed clock net of $slow_clock_net went unnoticed"
     exit 1
   fi
-  echo "SELF-TEST PASS: the check stops on the unlinked partition and fails on the slowed clock net"
+
+  status=0
+  check_session shift slow "$work/kit_clock_gates" || status=$?
+  if [ "$status" -ne 1 ] || ! grep -Eq "^FLAT REGISTERS shift slow timed [0-9]+ unclocked [1-9][0-9]* held_gates [1-9][0-9]* FAIL$" \
+       "$work/kit_clock_gates/shift_slow.log"; then
+    echo "SELF-TEST FAIL: the registers behind the held clock gates went unnoticed with the kit's clock gate views"
+    exit 1
+  fi
+  echo "SELF-TEST PASS: the check stops on the unlinked partition, fails on the slowed clock net and on the unclocked registers"
   exit 0
 fi
 
 # VERDICT
 start=$SECONDS
 if run_all; then
-  echo "FLAT TIMING PASS: modes $modes, setup and hold met at both corners, clock skew and insertion within limits ($((SECONDS - start)) s)"
+  echo "FLAT TIMING PASS: modes $modes, setup and hold met at both corners, every register clocked, clock skew and insertion within limits ($((SECONDS - start)) s)"
   exit 0
 fi
 echo "FLAT TIMING FAIL: see the lines above and $work ($((SECONDS - start)) s)"

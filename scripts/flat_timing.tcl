@@ -23,6 +23,27 @@ proc strict {body {excuse ""}} {
   return $result
 }
 
+# HELD CLOCK GATES
+# Where case analysis holds an ICG's ENA or SE at 1, the condition on the kit's falling CLK to GCLK arc is met,
+# and OpenSTA then drops the unconditional arc, the only one that passes a rising edge. The registers behind the
+# gate would go untimed in shift and mbist. Each session reads a copy of the sequential views with that condition
+# taken out, so that the clock passes with its own latency, uncertainty and exceptions, none of which a generated
+# clock on GCLK would get. A gate held closed still stops the clock.
+proc open_clock_gates {library copy} {
+  set channel [open $library]
+  set text [read $channel]
+  close $channel
+  set gates [regexp -all {clock_gating_integrated_cell :} $text]
+  set opened [regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+  if {!$gates || $opened != $gates} {
+    error "[file tail $library]: $opened conditional GCLK arcs for $gates clock gates"
+  }
+  set channel [open $copy w]
+  puts -nonewline $channel $text
+  close $channel
+  return $copy
+}
+
 # LIBRARIES
 # One corner a session, because a session with several corners mixes their clock latencies. The fast corner has
 # two releases of some families, and only the first is read. The macro has a typical view only. Message 1212, on
@@ -32,7 +53,11 @@ set process [dict get {slow SS fast FF} $corner]
 set library_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
 foreach flavour {LVT RVT SLVT} {
   dict for {family date} $library_dates {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${flavour}_${process}_nldm_${date}.lib*]
+    set library [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${flavour}_${process}_nldm_${date}.lib*]
+    if {$family eq "SEQ" && !$::env(FLAT_KIT_CLOCK_GATES)} {
+      set library [open_clock_gates $library $reports/[file tail $library]]
+    }
+    read_liberty $library
   }
 }
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
@@ -169,6 +194,67 @@ foreach {check side} {setup max hold min} {
   report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -format full_clock_expanded -fields {slew capacitance fanout} > $reports/${mode}_${corner}_$check.txt
 }
+
+# REGISTERS
+# A register is timed when a clock reaches its clock pin with the edge that triggers it. A clock gate that passes
+# the falling edge alone leaves a register with a clock by name and no timed path, so the clock's name is not
+# enough.
+proc trigger_edge {vertex} {
+  set found ""
+  set edges [$vertex out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] in {"Reg Clk to Q" "Latch En to Q"}} {
+      set found [[lindex [$edge timing_arcs] 0] from_edge_name]
+    }
+  }
+  $edges finish
+  return $found
+}
+
+set held_gates 0
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  foreach pin [get_pins -of_objects $gate] {
+    if {[get_property $pin lib_pin_name] in {ENA SE} && [sta::pin_sim_logic_value $pin] eq "1"} {
+      incr held_gates
+      break
+    }
+  }
+}
+
+set timed 0
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  set edge [trigger_edge $vertex]
+  if {$edge eq ""} {
+    error "no clock-to-output arc from [get_full_name $pin]"
+  }
+  set clocked 0
+  set paths [$vertex path_iterator $edge max]
+  while {[$paths has_next]} {
+    if {[regexp {\(clock (prop|ideal)\)} [[$paths next] tag]]} {
+      set clocked 1
+    }
+  }
+  $paths finish
+  if {$clocked} {
+    incr timed
+  } else {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+set unclocked [lsort -dictionary $unclocked]
+set channel [open $reports/${mode}_${corner}_unclocked.txt w]
+foreach name $unclocked {
+  puts $channel $name
+}
+close $channel
+foreach name [lrange $unclocked 0 9] {
+  puts "unclocked register clock pin $name"
+}
+puts [format "FLAT REGISTERS %s %s timed %d unclocked %d held_gates %d %s" $mode $corner $timed [llength $unclocked] \
+  $held_gates [expr {[llength $unclocked] ? "FAIL" : "PASS"}]]
 
 # CLOCK ARRIVALS
 # The early and late arrival at each register's clock pin of a rising edge at the clk port. Flops and latches are
