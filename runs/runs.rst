@@ -386,5 +386,8 @@ Records:
 - ``make_signoff_7.rst``: both levels from an empty folder with those fixes:
   partition SIGNOFF PASS, top SIGNOFF OPEN on the ``wells`` tool row, every
   own check passes
+- ``make_signoff_8.rst``: the BIST handshake fixes laid out, the top's first
+  route stopped by a gate feed over the grid's via stacks, partition SIGNOFF
+  PASS, top IR missed under the stronger virus
 
 Short report excerpts of the newest runs are in ``excerpts/``.

@@ -1,27 +1,27 @@
 name,figure,value
 atu,bench_alternating_lane_atomics_per_cycle,8
 atu,bench_lane_atomics_per_cycle,8
-atu,bench_return_latency_cycles,11
-atu,bench_workload_window_end_ns,1695.9
-atu,bench_workload_window_start_ns,195.9
-atu,cell_area_um2,6730.11
+atu,bench_return_latency_cycles,12
+atu,bench_workload_window_end_ns,1694.7
+atu,bench_workload_window_start_ns,194.7
+atu,cell_area_um2,6725.64
 atu,core_area_um2,158717
 atu,die_area_um2,167551
-atu,excepted_endpoints,172
+atu,excepted_endpoints,184
 atu,exceptions,19
-atu,hold_slack_ns,0.014389
+atu,hold_slack_ns,0.017219
 atu,max_delays_ns,1.25
 atu,period_ns,1.25
-atu,power_mw,198.69
-atu,setup_slack_ns,0.010127
-atu,synth_cells,23913
-atu,timed_endpoints,68939
-atu,wire_length_um,1.98786e+06
+atu,power_mw,212.541
+atu,setup_slack_ns,0.015188
+atu,synth_cells,23926
+atu,timed_endpoints,68951
+atu,wire_length_um,1.98575e+06
 atu_partition,bench_alternating_lane_atomics_per_cycle,8
 atu_partition,bench_lane_atomics_per_cycle,8
-atu_partition,bench_return_latency_cycles,11
-atu_partition,bench_workload_window_end_ns,1695.9
-atu_partition,bench_workload_window_start_ns,195.9
+atu_partition,bench_return_latency_cycles,12
+atu_partition,bench_workload_window_end_ns,1694.7
+atu_partition,bench_workload_window_start_ns,194.7
 atu_partition,cell_area_um2,3864.76
 atu_partition,core_area_um2,11659.3
 atu_partition,die_area_um2,11762.2
@@ -29,7 +29,7 @@ atu_partition,excepted_endpoints,0
 atu_partition,exceptions,5
 atu_partition,hold_slack_ns,0.003471
 atu_partition,period_ns,1.25
-atu_partition,power_mw,22.0224
+atu_partition,power_mw,22.7997
 atu_partition,setup_slack_ns,0.011821
 atu_partition,synth_cells,25855
 atu_partition,timed_endpoints,23303

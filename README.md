@@ -10,40 +10,49 @@ project's own OpenROAD Tcl stages.
 
 ![Routed top level](doc/images/atu_route.png)
 
-The top level of run `make-signoff-7` (commit 6197a5f): eight partitions in
+The top level of run `make-signoff-8` (commit bbbc45c): eight partitions in
 two rows around the spine of top logic, request and return pins on the west
 edge, APB and scan pins at the south edge of the middle channel, clock at the
 southwest corner. The detailed router ended with 0 markers.
 
 ## Targets and results
 
-The design is **not signed off**: the top is open on one item, a `tool:`
-row. Figures come from run `make-signoff-7` (`runs/make_signoff_7.rst`), one
-`SIGNOFF_RECORD=1 make signoff` in a fresh clone of commit 6197a5f with an
-empty build folder, which rebuilt both levels from RTL to GDS, ran both
-sign-off runs with `--record` and every own check (3 h 2 min), unless a row
-names another run. Later commits change only documents.
+The design is **not signed off**. Figures come from run `make-signoff-8`
+(`runs/make_signoff_8.rst`) on commit bbbc45c, unless a row names another
+run. Both levels were built from an empty folder, and `SIGNOFF_RECORD=1 make
+signoff` then ran both sign-off runs and the own checks on that build.
 
-- Partition: SIGNOFF PASS (26 passed; record written).
-- Top: `SIGNOFF OPEN atu (not signed off): 27 passed; open: lvs`
-  (`runs/excerpts/make_signoff_7_top.txt`). lvs is open on its `wells` item
-  alone, a `tool:` row with `make check-wells` standing in.
-- Own checks: all pass (`runs/excerpts/make_signoff_7_checks.txt`). Flat
-  timing meets setup (+10.1 ps) and hold (+3.5 ps) in every mode and
-  corner, with insertion 539.0 ps and skew 72.0 ps at SS and skew 63.0 ps at
-  FF. Own IR at 1.25 times the FP32-add load reads VDD 1.557% and VSS
-  2.114%. Scan shift, SLVT, n-well taps, both floorplan checks and the
-  four-state simulation pass. Every miss is in `signoff/pending`. Table rows
-  that name older runs were not measured again.
+- Partition: SIGNOFF PASS (27 passed; record written).
+- Top: SIGNOFF FAIL, failed on ir and levels, open on lvs
+  (`runs/excerpts/make_signoff_8_top.txt`). levels read a trial report of the
+  partition left in the build folder; with it removed, levels passes (run
+  `top-levels`). ir is a miss: VSS drops 2.024% against 1.8% under the
+  FP32-add virus, whose operands now toggle every bit from one request to the
+  next (`signoff/pending`, `atu:ir`). lvs is open on its `wells` item, a
+  `tool:` row with `make check-wells` standing in.
+- Own checks (`runs/excerpts/make_signoff_8_checks.txt`): flat timing passes
+  in func, shift and mbist at both corners with every register clocked
+  (setup +11.8 ps, hold +3.5 ps, insertion 543.5 ps, skew 82.1 ps at SS and
+  57.8 ps at FF). The top's own IR check fails on VSS at 1.25 times the
+  FP32-add load (2.529% against 2.25%). SLVT, n-well taps, the top's
+  floorplan check, the four-state simulation, and the partition's IR (0.461%),
+  floorplan and scan checks pass. The top's scan shift check had not ended
+  when the run was stopped for landing, so it is not run on this layout.
+- Timing figures of the partition rest on the typical-only `fakeram_256x64`
+  view with a 10% derate, and the top's timing and IR figures rest on the
+  partition's abstract, so all of them are estimates. Table rows that name
+  older runs describe the layout of that run and were not measured again.
+- Every ECO script in the tree (`flow/top/eco.tcl`) is part of the make
+  chain; no earlier patch stands outside it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, partition | 1.25 ns, slack >= 0 | +11.8 ps (sign-off, all modes) | `make-signoff-7` |
-| Hold at SS and FF, partition | >= 0 | +3.5 ps (sign-off, all modes and corners) | `make-signoff-7` |
-| Core clock, top | 1.25 ns | sign-off: setup +10.1 ps at SS, hold +14.4 ps at FF, every mode | `make-signoff-7` |
+| Core clock, setup at SS, partition | 1.25 ns, slack >= 0 | +11.8 ps (sign-off, all modes; estimate) | `make-signoff-8` |
+| Hold at SS and FF, partition | >= 0 | +3.5 ps (sign-off, all modes and corners; estimate) | `make-signoff-8` |
+| Core clock, top | 1.25 ns | sign-off: setup +15.2 ps at SS, hold +17.2 ps, every mode (estimate, on the partition's abstract) | `make-signoff-8` |
 | Throughput, FP32-add power virus | >= 8 lane-atomics a cycle | 8.000 | bench `workload` |
 | Throughput, alternating FP32 and integer add | >= 8 | 8.000 | bench `stride` |
-| Return latency, no bank conflict | <= 14 cycles | 11 (compare-and-swap from its first beat), 10 one-beat | bench `latency` |
+| Return latency, no bank conflict | <= 14 cycles | 12, worst over idle and back-to-back requests without a bank conflict (a compare-and-swap behind three spread requests, from its first beat) | bench `latency` |
 | 16 non-returning lanes on one word | ceil(16/N) passes | 8 passes at N = 2 | bench `same_word` |
 | Partition size | about 27,000 cells | 25,855 synthesized, 29,719 placed and routed | `make check-slvt`, `make-signoff-7` |
 | Top size | about 16,000 cells of its own | 23,913 synthesized, 47,535 routed (open: `top_size`) | `make-signoff-7` |
@@ -52,9 +61,9 @@ names another run. Later commits change only documents.
 | Partition utilization | 54% | 54.2% at the floorplan, 57.8% routed | `make-signoff-1` |
 | Top channels | <= 12 um | 11.664 um (`top-signoff-4`); the check passes on the placement of run `make-signoff-4` and in the CI dry run at ea0b570 | `make check-top-floorplan` |
 | Port budgets, modes | req 0.5 ns, ret 0.625 ns, APB 4.0 ns, scan 5.0 ns; func, shift, mbist | partition: met in all modes in sign-off; top: slack passes in all modes | `make-signoff-4` |
-| Clock skew, insertion | <= 100 ps; <= 595 ps from the corner pin | flat over both levels from the clk pin, extracted: skew 72.0 ps at SS and 63.0 ps at FF, insertion 539.0 ps at SS | `make check-flat-timing` on `make-signoff-7` |
+| Clock skew, insertion | <= 100 ps; <= 595 ps from the corner pin | flat over both levels from the clk pin, extracted: skew 82.1 ps at SS and 57.8 ps at FF, insertion 543.5 ps at SS | `make check-flat-timing` on `make-signoff-8` |
 | Static IR drop, partition | 0.6% at the workload (sign-off); 0.75% at 1.25 x the worse virus load (own check) | sign-off: VDD 0.280%, VSS 0.367%; own check 0.460% (FP32-add load, VSS) | `make-signoff-7` |
-| Static IR drop, top | 1.8% (sign-off); 2.25% at 1.25 x (own check) | sign-off: VDD 1.252%, VSS 1.712% at the spine's west end; own check at 1.25 x the FP32-add load: VDD 1.557%, VSS 2.114%; March C- VDD 1.571%, VSS 1.686% (maps `runs/images/top_ir_*_12.png`, `top_ir_mbist_*_8.png`) | `make-signoff-7` |
+| Static IR drop, top | 1.8% (sign-off); 2.25% at 1.25 x (own check) | **missed**: sign-off VSS 2.024% at the west edge under the FP32-add virus with toggling operands; own check at 1.25 x: VDD 1.686%, VSS 2.529% (FP32-add), VDD 1.529%, VSS 1.714% (March C-); estimates on the partition's abstract | `make-signoff-8` |
 | Slew | 320 ps at every pin | both levels pass (top worst 301.4 ps at SS) | `make-signoff-7` |
 | Routing DRC | 0 markers, decks clean | 0 router markers at both levels; partition drc and lvs pass; top drc passes, lvs no shorts or opens, `wells` item open on tapped n-wells inside `u_partition_7` (`tool:` row), own n-well check passes | `make-signoff-7` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | top: 100% of 661 lines and 238 branches, mutants 93.3% and 95.0%; partition: 100% of 459 lines and 159 branches, mutants 86.7% and 75.0%; survivors below | `make-signoff-7` |
@@ -68,9 +77,20 @@ Closed:
 - Python reference model, generated vectors, and two Murphi models of the pass
   protocol and the bank pipeline (`make model`).
 - Full-size RTL of both levels, with `TREE_INPUTS` = 2 chosen by trial
-  synthesis (`runs/sizing_trial.rst`). **RTL freeze**: the RTL and the
-  testbench are frozen at commit f543811. A later RTL change needs a reason
-  from a report, a review or a failing test, named in its commit message.
+  synthesis (`runs/sizing_trial.rst`). **RTL freeze** at commit f543811. A
+  later RTL change needs a reason from a report, a review or a failing test,
+  named in its commit message. The one change since, commit 08ea5c7, mends
+  two faults of the APB start handshake: a start written as `rst_n` is
+  asserted could complete in reset, and a start written with `mbist_mode` 0
+  left `STATUS` busy for ever and held the next start. Only the top's RTL
+  changed, so the partition's layout is unchanged.
+- The BIST start tests: a start swept across the assertion of `rst_n` at a
+  `pclk` of 11.07 ns (`mbist`), a start after a one-cycle core reset
+  (`mbist_fault`) and two starts with `mbist_mode` 0 (`apb_reset`) fail on
+  the RTL before commit 08ea5c7 and pass after it. A core reset on either
+  side of the edge that records done (`mbist_fault`) fails on a copy of the
+  RTL whose done register ignores the abort, which the mutant check had
+  left alive, and passes on the design.
 - The top-level testbench: 12 runs pass on the RTL and on the partition's
   synthesized and routed netlists; coverage and mutants run in CI.
 - Constraints by mode (func, shift, mbist) at both levels.
@@ -113,7 +133,13 @@ Closed:
   insertion delay across the hierarchy, and the top's n-well taps. Their
   figures stand in the table above or in `signoff/pending`.
 
-Open (each in `signoff/pending`, figures of run `make-signoff-7`):
+Open (each in `signoff/pending`):
+
+- Top ir (run `make-signoff-8`): VSS drops 2.024% against 1.8% in sign-off
+  and 2.529% against 2.25% in the own check at 1.25 times the FP32-add
+  load, at the west end, now that every operand bit toggles from one request
+  to the next. The grid was sized on the earlier, weaker virus. Straps for
+  the stronger load have not been added.
 
 - Top lvs: the `wells` item flags tapped n-wells inside `u_partition_7`; a
   `tool:` row, with `make check-wells` standing in.
@@ -147,10 +173,6 @@ survivors 11 and 26, and 110 that of 96. None has been worked through.
 
 Weaknesses found on the way, not fixed:
 
-- `ret_data` has no reset. In the scratch traces of the `core_reset` run it
-  was non-zero for one cycle during a reset, with `ret_lane_mask` at 0. The
-  interface note does not say what the return link shows during a core
-  reset, and the bench does not check it then.
 - The bench counts a reset by the clock edges that sample `rst_n` low. A
   pulse shorter than a clock cycle that no edge samples makes it fail on the
   unchanged RTL (`ret_data` non-zero outside `ret_lane_mask`). Its runs make
@@ -175,7 +197,7 @@ line `N passed, M failed`.
 | `make partition-place` | `atu_partition` from RTL to a placed database |
 | `make partition-final` | `atu_partition` through clock tree, routing and GDS, with its hand-off views |
 | `make top-place` | `atu` from RTL and the partition abstract to a placed database |
-| `make top-final TOP_VIEWS=build/atu_partition/views` | the top's scan chains, clock tree, routing and GDS on the routed partition's views (`TOP_ROUTE_ITERATIONS=N` stops the router early and keeps its markers) |
+| `make top-final TOP_VIEWS=build/atu_partition/views` | the top's scan chains, clock tree, routing and GDS on the routed partition's views, and its hand-off views (LEF, Liberty for each corner, SDC for each mode, in `build/atu/views`) (`TOP_ROUTE_ITERATIONS=N` stops the router early and keeps its markers) |
 | `make top-eco TOP_VIEWS=build/atu_partition/views` | threshold-voltage swaps for setup and slew on the detailed route, with no new routing; the final stage reads its database |
 | `make signoff` | every level to GDS, then `signoff run` on each and the project's own checks in three tracks side by side; `SIGNOFF_RECORD=1` adds `--record` to both sign-off runs; outside CI (run end to end in one invocation in runs `make-signoff-2`, 2 h 55 min from an empty folder, `make-signoff-3`, 3 h 9 min from the partition's scan stage and the top's synthesis, `make-signoff-4`, 2 h 4 min from the top's pdn stage, `make-signoff-5`, 2 h 1 min from its clock tree stage, and `make-signoff-7`, 3 h 2 min from an empty folder; `make-signoff-6` stopped in the top's routing stage) |
 | `make ir-partition`, `make ir-top` | static IR drop of each routed level at 1.25 times both virus loads, with maps |
