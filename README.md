@@ -173,6 +173,14 @@ survivors 11 and 26, and 110 that of 96. None has been worked through.
 
 Weaknesses found on the way, not fixed:
 
+- The top's hand-off Liberty gives each setup and hold check as one value at
+  ideal input slew. The partition's views table them over the input pin's
+  slew, but `scripts/merge_views.py` takes one clock only.
+- The partition's own mode check puts a generated clock on each held clock
+  gate. Such a clock gets no latency through the gate in OpenSTA, so it
+  serves that check's unconstrained-endpoint test only. The flat check
+  instead reads the kit's clock gate views with the held-gate condition
+  taken out.
 - The bench counts a reset by the clock edges that sample `rst_n` low. A
   pulse shorter than a clock cycle that no edge samples makes it fail on the
   unchanged RTL (`ret_data` non-zero outside `ret_lane_mask`). Its runs make
