@@ -52,20 +52,22 @@ add_pdn_stripe -layer M6 -width 0.288 -spacing 0.096 -pitch $spine_strap_pitch -
 
 # DIE STRAPS
 # M7 pairs cross everything at 5.4 um and drop onto the partitions' M6 straps. M8 and M9 pairs run under each
-# row and column of bumps, centred on them, so every bump lands on a strap of its own net, and a second pair
-# runs between bumps (three, see below). The trial grid, with 0.544 um M7 straps at 10.8 um and M8 and M9 pairs under the
+# row and column of bumps, centred on them, so every bump lands on a strap of its own net, and seven more pairs
+# run between bumps (see below). The trial grid, with 0.544 um M7 straps at 10.8 um and M8 and M9 pairs under the
 # bumps only, dropped 3.3% (VDD) and 4.6% (VSS) at 1.25 times the March C- load, most of it in M7 and above.
 # Its M7 straps were then widened to 1.088 um, which breaks the deck's widest M7 (M7.W.2, 640 nm: all 102 straps
 # in run top-signoff-2), so the same metal now goes in 0.544 um straps at half the pitch.
 add_pdn_stripe -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.16 -starts_with POWER
 
-# At 25 um, the M8 straps next to the VSS bumps at the spine's west end carried up to 2.65 mA (run
-# make-signoff-1), so the pairs now stand at a quarter of the bump pitch, from the core's edge on.
+# M8 and M9 carry no signals, so VDD and VSS straps alternate across them at an eighth of the bump pitch. With
+# pairs at a quarter of the pitch, the FP32-add virus with toggling operands dropped VSS 14.2 mV (2.024%) at the
+# spine's west end in sign-off (run make-signoff-8), most of it across M8 and M9 to the VSS bumps 50 um away. The
+# same layout with this grid read 11.4 mV against 17.7 at 1.25 times that load (runs/top_grid_2.rst).
 set bump_pitch 50.0
 set bump_strap_width 1.6
-set bump_strap_spacing 3.2
+set bump_strap_spacing 1.52
 set bump_strap_centre [expr {($bump_strap_spacing + $bump_strap_width) / 2}]
-set upper_strap_pitch [expr {$bump_pitch / 4}]
+set upper_strap_pitch [expr {$bump_pitch / 8}]
 set bump_reach [expr {$bump_strap_centre + $bump_strap_width / 2}]
 
 # The bump grid is centred on the die, with as many columns and rows as fit with each bump's strap inside the
