@@ -184,6 +184,7 @@ foreach net_name {VDD VSS} {
       # them every copied stack broke M4.AUX.3 and M4.W.5 in sign-off's drc (1,136 markers each, run
       # make-signoff-2).
       if {[$box isVia]} {
+        if {[[[via_master $box] getTopLayer] getRoutingLevel] > 7} continue
         incr west_vias
       } elseif {[lsearch -exact $stack_layers [$box getTechLayer]] >= 0} {
         incr west_rectangles
@@ -288,10 +289,12 @@ foreach net_name {VDD VSS} {
     }
     if {!$railed} continue
     incr railed_gaps
-    # The source strap's stack: vias and M4 and M5 rectangles across it inside the gap.
+    # The source strap's stack: vias up to M7 and M4 and M5 rectangles across it inside the gap. An M8 strap can
+    # cross the source strap, and its vias must not be copied.
     set stack {}
     foreach box $boxes {
       if {[$box isVia]} {
+        if {[[[via_master $box] getTopLayer] getRoutingLevel] > 7} continue
         lassign [$box getViaXY] x y
       } elseif {[lsearch -exact $stack_layers [$box getTechLayer]] >= 0} {
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
