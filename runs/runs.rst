@@ -349,6 +349,8 @@ Records:
   top's register tree, judged at global route
 - ``top_grid_1.rst``: where the top's static drop comes from, and grids
   compared on one placement with sign-off's solver
+- ``top_grid_2.rst``: M8 and M9 straps at an eighth of the bump pitch, measured
+  on the final database of ``make-signoff-8`` under the toggling virus
 - ``top_signoff_4.rst``: the top built again with the denser grid, the
   port-register tree and the swap-only ECO (and the ECO trials on the route
   of ``make-signoff-1``), its fifth whole sign-off run, and the own checks
