@@ -267,7 +267,9 @@ Bumps sit on a 50 um grid over the whole die, VDD and VSS alternating in a
 checkerboard. The grid is centred on the die with as many columns and rows as
 fit with each bump's straps inside the core: 12 columns from x = 14.44 um and
 6 rows from y = 19.72 um, VDD at the southwest bump. M9 (vertical) and M8 (horizontal)
-straps run under the bump columns and rows, and M7 straps join them to the
+straps, 1.6 um wide, alternate between VDD and VSS every 3.125 um, an eighth
+of the bump pitch, since neither layer carries signals. Every bump lands on a
+strap of its own net. M7 straps join them to the
 partitions' M6 straps, which are the partitions' supply pins. Partitions use M1
 and M2 rails with M5 and M6 straps, and the M5 straps cross the macros' M4
 supply bars. The M5 straps stand 2.7 um apart, so that no cell is more than
