@@ -391,5 +391,8 @@ Records:
 - ``make_signoff_8.rst``: the BIST handshake fixes laid out, the top's first
   route stopped by a gate feed over the grid's via stacks, partition SIGNOFF
   PASS, top IR missed under the stronger virus
+- ``make_signoff_9.rst``: the top laid out again with M8 and M9 straps every
+  3.125 um: top IR passes, partition SIGNOFF PASS, top clocks missed by one
+  return register 1.3 ps outside the port window
 
 Short report excerpts of the newest runs are in ``excerpts/``.

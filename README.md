@@ -10,32 +10,35 @@ project's own OpenROAD Tcl stages.
 
 ![Routed top level](doc/images/atu_route.png)
 
-The top level of run `make-signoff-8` (commit bbbc45c): eight partitions in
+The top level of run `make-signoff-9` (commit 74bb3f1): eight partitions in
 two rows around the spine of top logic, request and return pins on the west
 edge, APB and scan pins at the south edge of the middle channel, clock at the
 southwest corner. The detailed router ended with 0 markers.
 
 ## Targets and results
 
-The design is **not signed off**. Figures come from run `make-signoff-8`
-(`runs/make_signoff_8.rst`) on commit bbbc45c, unless a row names another
-run. Both levels were built from an empty folder, and `SIGNOFF_RECORD=1 make
-signoff` then ran both sign-off runs and the own checks on that build.
+The design is **not signed off**. Figures come from run `make-signoff-9`
+(`runs/make_signoff_9.rst`) on commit 74bb3f1, unless a row names another
+run. The partition's stages were current from run `make-signoff-8`; the top
+was laid out again from its grid stage, and `SIGNOFF_RECORD=1 make signoff`
+then ran both sign-off runs and the own checks on that build.
 
 - Partition: SIGNOFF PASS (27 passed; record written).
-- Top: SIGNOFF FAIL, failed on ir and levels, open on lvs
-  (`runs/excerpts/make_signoff_8_top.txt`). levels read a trial report of the
-  partition left in the build folder; with it removed, levels passes (run
-  `top-levels`). ir is a miss: VSS drops 2.024% against 1.8% under the
-  FP32-add virus, whose operands now toggle every bit from one request to the
-  next (`signoff/pending`, `atu:ir`). lvs is open on its `wells` item, a
-  `tool:` row with `make check-wells` standing in.
-- Own checks (`runs/excerpts/make_signoff_8_checks.txt`): flat timing passes
+- Top: SIGNOFF FAIL, failed on clocks and ir, open on lvs
+  (`runs/excerpts/make_signoff_9_top.txt`). ir now passes both rails (VDD
+  0.950%, VSS 1.287% against 1.8%) and failed only because the `atu:ir` row
+  had nothing left under it; the row is removed. clocks is a miss: one return
+  register, `u_return/ret_data[478]`, is clocked 63.8 ps after the mean of
+  the top's registers at SS, against 62.5 ps (`signoff/pending`,
+  `atu:clocks:port_skew/*`). lvs is open on its `wells` item, a `tool:` row
+  with `make check-wells` standing in. With the pending list as committed,
+  the verdict on this layout would be OPEN; that was not run again.
+- Own checks (`runs/excerpts/make_signoff_9_checks.txt`): flat timing passes
   in func, shift and mbist at both corners with every register clocked
-  (setup +11.8 ps, hold +3.5 ps, insertion 543.5 ps, skew 82.1 ps at SS and
-  57.8 ps at FF). The top's own IR check fails on VSS at 1.25 times the
-  FP32-add load (2.529% against 2.25%). SLVT, n-well taps, the top's
-  floorplan check, the four-state simulation, and the partition's IR (0.461%),
+  (setup +11.8 ps, hold +3.5 ps, insertion 571.6 ps, skew 99.0 ps at SS and
+  88.1 ps at FF). The top's own IR check at 1.25 times the load passes (FP32-add VSS
+  1.600%, March C- VSS 1.101%, against 2.25%). SLVT, n-well taps, the top's floorplan
+  check, the four-state simulation, and the partition's IR (0.461%),
   floorplan and scan checks pass. The top's scan shift check had not ended
   when the run was stopped for landing, so it is not run on this layout.
 - Timing figures of the partition rest on the typical-only `fakeram_256x64`
@@ -47,9 +50,9 @@ signoff` then ran both sign-off runs and the own checks on that build.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, partition | 1.25 ns, slack >= 0 | +11.8 ps (sign-off, all modes; estimate) | `make-signoff-8` |
-| Hold at SS and FF, partition | >= 0 | +3.5 ps (sign-off, all modes and corners; estimate) | `make-signoff-8` |
-| Core clock, top | 1.25 ns | sign-off: setup +15.2 ps at SS, hold +17.2 ps, every mode (estimate, on the partition's abstract) | `make-signoff-8` |
+| Core clock, setup at SS, partition | 1.25 ns, slack >= 0 | +11.8 ps (sign-off, all modes; estimate) | `make-signoff-9` |
+| Hold at SS and FF, partition | >= 0 | +3.5 ps (sign-off, all modes and corners; estimate) | `make-signoff-9` |
+| Core clock, top | 1.25 ns | sign-off: setup +13.0 ps at SS, hold +11.4 ps, every mode (estimate, on the partition's abstract) | `make-signoff-9` |
 | Throughput, FP32-add power virus | >= 8 lane-atomics a cycle | 8.000 | bench `workload` |
 | Throughput, alternating FP32 and integer add | >= 8 | 8.000 | bench `stride` |
 | Return latency, no bank conflict | <= 14 cycles | 12, worst over idle and back-to-back requests without a bank conflict (a compare-and-swap behind three spread requests, from its first beat) | bench `latency` |
@@ -57,15 +60,15 @@ signoff` then ran both sign-off runs and the own checks on that build.
 | Partition size | about 27,000 cells | 25,855 synthesized, 29,719 placed and routed | `make check-slvt`, `make-signoff-7` |
 | Top size | about 16,000 cells of its own | 23,913 synthesized, 47,535 routed (open: `top_size`) | `make-signoff-7` |
 | Whole design | about 232,000 cells as placed | 285,287 (top and eight partitions) | `make check-slvt`, `make-signoff-7` |
-| SLVT share | <= 25% of cells | partition 2.81%, top 9.57%, whole design 3.94% | `make check-slvt`, `make-signoff-7` |
+| SLVT share | <= 25% of cells | partition 2.81%, top 9.50% of 47,803, whole design 3.93% | `make check-slvt`, `make-signoff-9` |
 | Partition utilization | 54% | 54.2% at the floorplan, 57.8% routed | `make-signoff-1` |
 | Top channels | <= 12 um | 11.664 um (`top-signoff-4`); the check passes on the placement of run `make-signoff-4` and in the CI dry run at ea0b570 | `make check-top-floorplan` |
-| Port budgets, modes | req 0.5 ns, ret 0.625 ns, APB 4.0 ns, scan 5.0 ns; func, shift, mbist | partition: met in all modes in sign-off; top: slack passes in all modes | `make-signoff-4` |
-| Clock skew, insertion | <= 100 ps; <= 595 ps from the corner pin | flat over both levels from the clk pin, extracted: skew 82.1 ps at SS and 57.8 ps at FF, insertion 543.5 ps at SS | `make check-flat-timing` on `make-signoff-8` |
+| Port budgets, modes | req 0.5 ns, ret 0.625 ns, APB 4.0 ns, scan 5.0 ns; func, shift, mbist | partition: met in all modes in sign-off; top: slack passes in all modes, but **missed** by one return register clocked 63.8 ps from the mean, against 62.5 ps, at SS in func and mbist | `make-signoff-9` |
+| Clock skew, insertion | <= 100 ps; <= 595 ps from the corner pin | flat over both levels from the clk pin, extracted: skew 99.0 ps at SS and 88.1 ps at FF, insertion 571.6 ps at SS | `make check-flat-timing` on `make-signoff-9` |
 | Static IR drop, partition | 0.6% at the workload (sign-off); 0.75% at 1.25 x the worse virus load (own check) | sign-off: VDD 0.280%, VSS 0.367%; own check 0.460% (FP32-add load, VSS) | `make-signoff-7` |
-| Static IR drop, top | 1.8% (sign-off); 2.25% at 1.25 x (own check) | **missed**: sign-off VSS 2.024% at the west edge under the FP32-add virus with toggling operands; own check at 1.25 x: VDD 1.686%, VSS 2.529% (FP32-add), VDD 1.529%, VSS 1.714% (March C-); estimates on the partition's abstract | `make-signoff-8` |
+| Static IR drop, top | 1.8% (sign-off); 2.25% at 1.25 x (own check) | sign-off: VDD 0.950%, VSS 1.287% (at the clock trunk's first buffer, west end of the spine); own check at 1.25 x: VDD 1.179%, VSS 1.600% (FP32-add), VDD 1.041%, VSS 1.101% (March C-); estimates on the partition's abstract | `make-signoff-9` |
 | Slew | 320 ps at every pin | both levels pass (top worst 301.4 ps at SS) | `make-signoff-7` |
-| Routing DRC | 0 markers, decks clean | 0 router markers at both levels; partition drc and lvs pass; top drc passes, lvs no shorts or opens, `wells` item open on tapped n-wells inside `u_partition_7` (`tool:` row), own n-well check passes | `make-signoff-7` |
+| Routing DRC | 0 markers, decks clean | 0 router markers at both levels; partition drc and lvs pass; top drc passes, lvs no shorts or opens, `wells` item open on tapped n-wells inside `u_partition_7` (`tool:` row), own n-well check passes | `make-signoff-9` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | top: 100% of 661 lines and 238 branches, mutants 93.3% and 95.0%; partition: 100% of 459 lines and 159 branches, mutants 86.7% and 75.0%; survivors below | `make-signoff-7` |
 
 ## Status
@@ -120,7 +123,10 @@ Closed:
   placement stages write identical databases (`runs/make_signoff_6.rst`).
 - The top's clock tree meets skew and insertion flat across both levels, and
   its static IR passes in sign-off and in the own check at 1.25 times both
-  virus loads (runs `make-signoff-4`, `make-signoff-5` and `make-signoff-7`).
+  virus loads (runs `make-signoff-4`, `make-signoff-5` and `make-signoff-7`,
+  and, under the FP32-add virus with every operand bit toggling, run
+  `make-signoff-9` with M8 and M9 straps alternating every 3.125 um,
+  `runs/top_grid_2.rst`).
 - The top's scan shift through its 16 chains (34,024 flops, 2,395 shifts)
   passes on the layouts of runs `top-signoff-4`, `top-signoff-7`,
   `make-signoff-3`, `make-signoff-4`, `make-signoff-5` and `make-signoff-7`, as does its floorplan check.
@@ -135,12 +141,13 @@ Closed:
 
 Open (each in `signoff/pending`):
 
-- Top ir (run `make-signoff-8`): VSS drops 2.024% against 1.8% in sign-off
-  and 2.529% against 2.25% in the own check at 1.25 times the FP32-add
-  load, at the west end, now that every operand bit toggles from one request
-  to the next. The grid was sized on the earlier, weaker virus. Straps for
-  the stronger load have not been added.
-
+- Top clocks (run `make-signoff-9`): `u_return/ret_data[478]` is clocked
+  63.8 ps after the mean of the top's registers at SS, against the port
+  budgets' 62.5 ps. Its leaf and the two buffers above it are SLVT already,
+  so the ECO stage's flavour swaps cannot move it. A larger leaf buffer or a
+  move to another leaf, with an ECO route, has not been tried.
+- The top's scan shift check has not been run on the layout of
+  `make-signoff-9`.
 - Top lvs: the `wells` item flags tapped n-wells inside `u_partition_7`; a
   `tool:` row, with `make check-wells` standing in.
 - The top is 49% over its size estimate, and the locked planned
