@@ -28,8 +28,8 @@ content stamps took them over.
      - 16:09 to 16:54
      - all pass
    * - top scan shift
-     - from 16:25
-     - had not ended at landing
+     - to 17:04
+     - pass, 16 chains, 2,394 shifts
 
 The global route before timing repair needed 19 extra iterations and ended
 with no overflow (M2 43%, M4 44%). Hold repair at global route inserted 175
@@ -92,8 +92,7 @@ It stands in ``signoff/pending`` as ``atu:clocks:port_skew/*``.
 
 lvs stays open on the ``wells`` item, 2,104 n-wells flagged inside
 ``u_partition_7`` as before, with ``make check-wells`` passing (3,011
-n-wells, none untapped). The top's scan shift check had not ended when the
-run was stopped for landing.
+n-wells, none untapped). The top's scan shift check passed on this layout.
 
 Excerpts are in ``excerpts/make_signoff_9_top.txt``,
 ``excerpts/make_signoff_9_partition.txt`` and

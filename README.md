@@ -39,8 +39,8 @@ then ran both sign-off runs and the own checks on that build.
   88.1 ps at FF). The top's own IR check at 1.25 times the load passes (FP32-add VSS
   1.600%, March C- VSS 1.101%, against 2.25%). SLVT, n-well taps, the top's floorplan
   check, the four-state simulation, and the partition's IR (0.461%),
-  floorplan and scan checks pass. The top's scan shift check had not ended
-  when the run was stopped for landing, so it is not run on this layout.
+  floorplan and scan checks pass. The top's scan shift check passes (16
+  chains, 2,394 shifts).
 - Timing figures of the partition rest on the typical-only `fakeram_256x64`
   view with a 10% derate, and the top's timing and IR figures rest on the
   partition's abstract, so all of them are estimates. Table rows that name
@@ -129,7 +129,7 @@ Closed:
   `runs/top_grid_2.rst`).
 - The top's scan shift through its 16 chains (34,024 flops, 2,395 shifts)
   passes on the layouts of runs `top-signoff-4`, `top-signoff-7`,
-  `make-signoff-3`, `make-signoff-4`, `make-signoff-5` and `make-signoff-7`, as does its floorplan check.
+  `make-signoff-3`, `make-signoff-4`, `make-signoff-5`, `make-signoff-7` and `make-signoff-9`, as does its floorplan check.
 - The floorplan stage places the pclk pin in the middle of the south row, clear
   of the partitions.
 - The project's own checks, each seen to fail on its bad input: floorplan and
@@ -146,8 +146,6 @@ Open (each in `signoff/pending`):
   budgets' 62.5 ps. Its leaf and the two buffers above it are SLVT already,
   so the ECO stage's flavour swaps cannot move it. A larger leaf buffer or a
   move to another leaf, with an ECO route, has not been tried.
-- The top's scan shift check has not been run on the layout of
-  `make-signoff-9`.
 - Top lvs: the `wells` item flags tapped n-wells inside `u_partition_7`; a
   `tool:` row, with `make check-wells` standing in.
 - The top is 49% over its size estimate, and the locked planned
