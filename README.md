@@ -31,8 +31,10 @@ then ran both sign-off runs and the own checks on that build.
   register, `u_return/ret_data[478]`, is clocked 63.8 ps after the mean of
   the top's registers at SS, against 62.5 ps (`signoff/pending`,
   `atu:clocks:port_skew/*`). lvs is open on its `wells` item, a `tool:` row
-  with `make check-wells` standing in. With the pending list as committed,
-  the verdict on this layout would be OPEN; that was not run again.
+  with `make check-wells` standing in. The clocks check alone, run again on
+  this layout with the pending list as committed (`signoff run
+  signoff/atu.toml --only clocks`, run `clocks-check`), reads OPEN. The whole
+  run was not repeated.
 - Own checks (`runs/excerpts/make_signoff_9_checks.txt`): flat timing passes
   in func, shift and mbist at both corners with every register clocked
   (setup +11.8 ps, hold +3.5 ps, insertion 571.6 ps, skew 99.0 ps at SS and
