@@ -171,12 +171,25 @@ $(TOP_BUILD)/route/5_route.odb: $(TOP_BUILD)/stamps/detail_route
 top-eco: $(TOP_BUILD)/route/5_2_eco.odb
 
 $(TOP_BUILD)/stamps/eco: $(TOP_BUILD)/route/5_route.odb top-force
-	scripts/stamp.sh $@ $< flow/top/eco.tcl flow/top/layers.tcl flow/top/route_setup.tcl flow/top/corners.tcl $(TOP_SDC)
+	scripts/stamp.sh $@ $< flow/top/eco.tcl flow/top/port_skew.tcl flow/top/layers.tcl flow/top/route_setup.tcl \
+	  flow/top/corners.tcl $(TOP_SDC)
 
 $(TOP_BUILD)/route/5_2_eco.odb: $(TOP_BUILD)/stamps/eco
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco.log flow/top/eco.tcl
 
-$(TOP_BUILD)/stamps/final: $(TOP_BUILD)/route/5_2_eco.odb top-force
+# The clock ECO (port registers moved to a nearby leaf, with an ECO route of the nets they leave and join) runs
+# on the swapped database, and the final stage takes its database.
+.PHONY: top-clock-eco
+top-clock-eco: $(TOP_BUILD)/route/5_3_clock_eco.odb
+
+$(TOP_BUILD)/stamps/clock_eco: $(TOP_BUILD)/route/5_2_eco.odb top-force
+	scripts/stamp.sh $@ $< $(TOP_BUILD)/route/5_route.spef flow/top/clock_eco.tcl flow/top/port_skew.tcl \
+	  flow/top/layers.tcl flow/top/route_setup.tcl flow/top/corners.tcl $(TOP_SDC)
+
+$(TOP_BUILD)/route/5_3_clock_eco.odb: $(TOP_BUILD)/stamps/clock_eco
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/clock_eco.log flow/top/clock_eco.tcl
+
+$(TOP_BUILD)/stamps/final: $(TOP_BUILD)/route/5_3_clock_eco.odb top-force
 	scripts/stamp.sh $@ $< flow/top/final.tcl flow/top/names.tcl flow/top/corners.tcl
 
 $(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/stamps/final

@@ -245,58 +245,8 @@ puts [format "hold: %d cells on hold paths under %.1f ps tried, %d swapped (%d c
 # target. A swap is kept where that register's worst distance from the mean shrinks, no other port register
 # below the buffer ends further off than both the target and its own distance before, hold at both corners stays
 # at or above where it stood, and setup at SS stays at or above its floor.
-set port_skew_limit 62.5
-set port_skew_target 55.0
-# A register's clock latency as the budgets take it: midway between the early and the late arrival of the rising
-# edge at its clock pin.
-proc clock_latency {corner pin} {
-  sta::redirect_string_begin
-  report_arrival -scene $corner $pin
-  set text [sta::redirect_string_end]
-  if {![regexp {\(clk \^\) r ([0-9.-]+):([0-9.-]+)} $text -> early late]} {
-    error "no rising clk arrival at [get_full_name $pin] in the $corner corner:\n$text"
-  }
-  return [expr {($early + $late) / 2.0}]
-}
-# The mean over the top's registers at each corner, as the SDC's port budgets take it (macros aside).
-set mean_arrival [dict create]
-foreach corner $corners {
-  dict set mean_arrival $corner [mean_clock_arrival clk $corner]
-}
-set top_clock_pins {}
-foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
-  if {[string match u_partition_* [get_full_name $pin]]} continue
-  if {[string match fakeram* [get_property [$pin instance] ref_name]]} continue
-  lappend top_clock_pins $pin
-}
-set port_cells [dict create]
-foreach cell [concat \
-    [get_fanout -from [get_ports {req_* rst_n} -filter "direction == input"] -endpoints_only -only_cells] \
-    [get_fanin -to [get_ports {req_ready ret_*}] -startpoints_only -only_cells]] {
-  dict set port_cells [get_full_name $cell] 1
-}
-# The signed distance from the mean at the corner where it is largest, for one clock pin.
-proc port_skew {pin} {
-  set worst 0.0
-  foreach corner $::corners {
-    set skew [expr {[clock_latency $corner $pin] - [dict get $::mean_arrival $corner]}]
-    if {abs($skew) > abs($worst)} {
-      set worst $skew
-    }
-  }
-  return $worst
-}
-set port_pins [dict create]
-set port_sta [dict create]
-foreach pin $top_clock_pins {
-  if {[dict exists $port_cells [get_full_name [$pin instance]]]} {
-    # Keyed by the database's instance and pin names, which the clock tree's nets give below.
-    set iterm [sta::sta_to_db_pin $pin]
-    set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    dict set port_pins $key [port_skew $pin]
-    dict set port_sta $key $pin
-  }
-}
+source flow/top/port_skew.tcl
+find_port_registers
 proc worst_port_skew {} {
   return [tcl::mathfunc::max {*}[lmap skew [dict values $::port_pins] {expr {abs($skew)}}]]
 }

@@ -2,7 +2,7 @@ set build $::env(TOP_BUILD)
 set reports $build/reports
 file mkdir $reports $build/final
 source flow/top/corners.tcl
-read_db $build/route/5_2_eco.odb
+read_db $build/route/5_3_clock_eco.odb
 set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
