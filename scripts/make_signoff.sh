@@ -61,9 +61,12 @@ layout_track() {
 rm -f "$log_dir"/track.*
 step partition-final make partition-final
 track partition partition_track
+# The top's tracks read its final database, so they start only after a good build and never on an older layout.
 step top-final make top-final
-track top top_track
-track layout layout_track
+if [ "$failed" -eq 0 ]; then
+  track top top_track
+  track layout layout_track
+fi
 wait
 
 for name in partition top layout; do

@@ -179,9 +179,19 @@ foreach name [dict keys $touched] {
   }
 }
 puts $report "\n[llength $moves] port registers moved; removed [expr {[llength $removed] / 2}] buffers with their\
-  nets ([join $removed {, }]); wires of [dict keys $touched] destroyed ($destroyed) and routed again"
+  nets ([join $removed {, }]); the wires of [dict keys $touched] destroyed ($destroyed), and every signal net\
+  routed again"
 global_route -end_incremental -congestion_report_file $reports/clock_eco_congestion.rpt
 place_fill
+
+# The router takes every net with a guide again, and with the old wires left in place it stopped at 80% of its
+# first iteration on a scan enable pin without access point (DRT-1231), on a net that the ECO had not touched.
+# Every signal wire is therefore removed, and the nets are routed again from the global route's guides.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 file delete -force $reports/clock_eco_drc.rpt
 detailed_route -output_drc $reports/clock_eco_drc.rpt -verbose 1
