@@ -33,6 +33,7 @@ QUIET = 1         # wait until nothing is in flight, then idle for some hundred 
 WORKLOAD = 2      # procedural block of spread requests: operands 0 to 2 hold count, seed and op mix
 MEASURE = 4       # latency is measured and held to the limit
 MARK = 8          # event of the test (presetn pulse in apb_reset)
+BIST_VISIT = 16   # the record's reset is preceded by a stay in memory BIST mode without a start
 
 RESET_CYCLES = 6  # usual rst_n pulse before a request, in clk cycles
 
@@ -957,6 +958,9 @@ def core_reset(tree_inputs):
     target = pool[0]
     case.add(case.request(ADD, False, {3: target}, {3: 0x01234567}))
     case.add(case.request(LOAD, True, {0: target}), QUIET, reset=1)
+
+    # entering and leaving memory BIST mode without a start keeps every row
+    case.add(case.request(LOAD, True, dict(enumerate(kept[:LANES]))), QUIET | BIST_VISIT, reset=RESET_CYCLES)
     case.read_back()
     return case
 

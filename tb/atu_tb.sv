@@ -34,12 +34,14 @@ module atu_tb;
   localparam logic [7:0] WORKLOAD = 8'h02;
   localparam logic [7:0] MEASURE = 8'h04;
   localparam logic [7:0] MARK = 8'h08;
+  localparam logic [7:0] BIST_VISIT = 8'h10;
   localparam logic [31:0] ALTERNATING = 32'd1;
 
   // RUN LIMITS
   localparam int CYCLE_LIMIT = 60000;
   localparam int STALL_LIMIT = 2000;
   localparam int QUIET_CYCLES = 400;
+  localparam int BIST_VISIT_CYCLES = 300;
   localparam int WARMUP_CYCLES = 96;
   localparam int WINDOW_CYCLES = 1200;
   localparam int ALTERNATING_WINDOW_CYCLES = 480;
@@ -145,14 +147,20 @@ module atu_tb;
   end
 
   // The APB and scan clocks start off the core grid so that no edges meet.
+  // A test can lengthen one pclk phase by pclk_stretch_ns, which moves every later edge against clk.
   real pclk_period_ns = 10.0;
+  real pclk_stretch_ns = 0.0;
 
   initial begin
     if (!$value$plusargs("pclk_period_ns=%f", pclk_period_ns)) begin
       pclk_period_ns = 10.0;
     end
     #2.9;
-    forever #(pclk_period_ns / 2.0) pclk = ~pclk;
+    forever begin
+      #(pclk_period_ns / 2.0 + pclk_stretch_ns);
+      pclk_stretch_ns = 0.0;
+      pclk = ~pclk;
+    end
   end
 
   initial begin
@@ -561,6 +569,19 @@ module atu_tb;
     hold_idle = 1'b0;
   endtask
 
+  // BIST MODE WITHOUT A START
+  // The core is reset into memory BIST mode, left there for more than one March C- element and reset
+  // back out. No start is written, so every macro must keep its rows.
+  task automatic visit_bist();
+    core_reset_enter();
+    mbist_mode = 1'b1;
+    wait_cycles(2);
+    rst_n = 1'b1;
+    wait_cycles(BIST_VISIT_CYCLES);
+    core_reset_enter();
+    mbist_mode = 1'b0;
+  endtask
+
   // WORKLOAD
   int workload_start = 0;
 
@@ -660,6 +681,9 @@ module atu_tb;
       end
       if (request.reset_cycles != '0) begin
         wait_offered();
+        if ((request.flags & BIST_VISIT) != '0) begin
+          visit_bist();
+        end
         core_reset_enter();
         offer_queue.push_back(request);
         wait_cycles(int'(request.reset_cycles) - 1);
@@ -1049,6 +1073,36 @@ module atu_tb;
     end
   endtask
 
+  // RESTART AS THE CONTROLLERS FINISH
+  // After presetn a start restarts the controllers, whether or not they have finished. Each restart
+  // completes 320 pclk cycles after the start of the run that it cuts, which puts it within a few clk
+  // cycles of the controllers finishing. One pclk phase before it is lengthened by 0, 2, 4 or 6 clk
+  // periods, so that a restart lands in the few cycles between a controller finishing and its done.
+  task automatic restart_across_finish();
+    real written_ns;
+    for (int step = 0; step < 8; step += 2) begin
+      apb_write(CTRL, 32'h1);
+      written_ns = transfer_end_ns;
+      repeat (10) begin
+        @(negedge pclk);
+      end
+      presetn = 1'b0;
+      repeat (3) begin
+        @(negedge pclk);
+      end
+      presetn = 1'b1;
+
+      @(posedge pclk);
+      pclk_stretch_ns = real'(step) * period_ns;
+      #(written_ns + 317.0 * pclk_period_ns + real'(step) * period_ns + 0.1 - $realtime);
+      apb_write(CTRL, 32'h1);
+      if (transfer_end_ns - written_ns > 320.0 * pclk_period_ns + real'(step) * period_ns + 0.01) begin
+        fail($sformatf("a restart after APB reset completed %0.1f ns after the start it cut", transfer_end_ns - written_ns));
+      end
+      expect_march_run(1'b0, $sformatf("restarted as the last run finished, pclk stretched by %0d clk cycles", step));
+    end
+  endtask
+
   // TESTS
   // Scan mode is entered and left once under reset, so that the clock muxes and gate test inputs switch.
   task automatic scan_pulse();
@@ -1280,6 +1334,9 @@ module atu_tb;
 
     // core reset just before and just after done is recorded
     reset_across_done();
+
+    // restarts after APB reset as the controllers finish
+    restart_across_finish();
   endtask
 
   // MAIN
