@@ -196,6 +196,13 @@ $(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/stamps/final
 	mkdir -p $(@D)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/final.log flow/top/final.tcl
 
+# Picture of the final layout, supplies hidden, for the README and the run records.
+.PHONY: top-picture
+top-picture: $(TOP_BUILD)/reports/final.png
+
+$(TOP_BUILD)/reports/final.png: $(TOP_BUILD)/final/6_final.odb flow/top/picture.tcl
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/picture.log flow/top/picture.tcl
+
 # The partition enters the stream as its own layout, read after the kit's cells. The technology's LEF paths count
 # from the DEF's folder.
 TOP_PLATFORM = $(FLOW_HOME)/platforms/asap7

@@ -41,11 +41,17 @@ track() {
 # is the longest step.
 partition_track() {
   step partition-signoff signoff_pass 3 signoff/atu_partition.toml
+  touch "$log_dir/partition-signoff.done"
   step partition-ir make ir-partition
   step partition-floorplan make check-floorplan
   step partition-scan make check-scan-partition
 }
+# The top's levels check reads the partition's own run, which empties its folder as it starts, so the top's run
+# waits for it.
 top_track() {
+  while [ ! -f "$log_dir/partition-signoff.done" ]; do
+    sleep 30
+  done
   step top-signoff signoff_pass 11 signoff/atu.toml
   step top-ir make ir-top
 }
@@ -58,7 +64,7 @@ layout_track() {
   step four-state make check-four-state
   step top-scan make check-scan-top
 }
-rm -f "$log_dir"/track.*
+rm -f "$log_dir"/track.* "$log_dir/partition-signoff.done"
 step partition-final make partition-final
 track partition partition_track
 # The top's tracks read its final database, so they start only after a good build and never on an older layout.
