@@ -394,5 +394,8 @@ Records:
 - ``make_signoff_9.rst``: the top laid out again with M8 and M9 straps every
   3.125 um: top IR passes, partition SIGNOFF PASS, top clocks missed by one
   return register 1.3 ps outside the port window
+- ``make_signoff_10.rst``: the clock ECO stage moves that register to a leaf
+  beside it and routes again; partition SIGNOFF PASS, top SIGNOFF OPEN on
+  the ``wells`` tool row alone, every own check passes
 
 Short report excerpts of the newest runs are in ``excerpts/``.

@@ -4,19 +4,19 @@ atu,bench_lane_atomics_per_cycle,8
 atu,bench_return_latency_cycles,12
 atu,bench_workload_window_end_ns,1694.7
 atu,bench_workload_window_start_ns,194.7
-atu,cell_area_um2,6764.11
+atu,cell_area_um2,6763.79
 atu,core_area_um2,158717
 atu,die_area_um2,167551
 atu,excepted_endpoints,184
 atu,exceptions,19
-atu,hold_slack_ns,0.01144
+atu,hold_slack_ns,0.010534
 atu,max_delays_ns,1.25
 atu,period_ns,1.25
-atu,power_mw,212.552
-atu,setup_slack_ns,0.013024
+atu,power_mw,212.541
+atu,setup_slack_ns,0.014348
 atu,synth_cells,23926
 atu,timed_endpoints,68951
-atu,wire_length_um,1.98799e+06
+atu,wire_length_um,1.98785e+06
 atu_partition,bench_alternating_lane_atomics_per_cycle,8
 atu_partition,bench_lane_atomics_per_cycle,8
 atu_partition,bench_return_latency_cycles,12
