@@ -49,10 +49,10 @@ order the two sign-off runs. The partition's layout is that of run
 | Core clock, setup at SS, partition | 1.25 ns, slack >= 0 | +11.8 ps (sign-off, all modes; estimate) | `make-signoff-10` |
 | Hold at SS and FF, partition | >= 0 | +3.5 ps (sign-off, all modes and corners; estimate) | `make-signoff-10` |
 | Core clock, top | 1.25 ns | sign-off: setup +14.3 ps at SS, hold +10.5 ps, every mode (estimate, on the partition's abstract) | `make-signoff-10` |
-| Throughput, FP32-add power virus | >= 8 lane-atomics a cycle | 8.000 | bench `workload` |
-| Throughput, alternating FP32 and integer add | >= 8 | 8.000 | bench `stride` |
-| Return latency, no bank conflict | <= 14 cycles | 12, worst over idle and back-to-back requests without a bank conflict (a compare-and-swap behind three spread requests, from its first beat) | bench `latency` |
-| 16 non-returning lanes on one word | ceil(16/N) passes | 8 passes at N = 2 | bench `same_word` |
+| Throughput, FP32-add power virus | >= 8 lane-atomics a cycle | 8.000 | bench `workload`, `make-signoff-10` |
+| Throughput, alternating FP32 and integer add | >= 8 | 8.000 | bench `stride`, `make-signoff-10` |
+| Return latency, no bank conflict | <= 14 cycles | 12, worst over idle and back-to-back requests without a bank conflict (a compare-and-swap behind three spread requests, from its first beat) | bench `latency`, `make-signoff-10` |
+| 16 non-returning lanes on one word | ceil(16/N) passes | 8 passes at N = 2 | bench `same_word`, `make-signoff-10` |
 | Partition size | about 27,000 cells | 25,855 synthesized, 29,719 placed and routed | `make check-slvt`, `make-signoff-10` |
 | Top size | about 16,000 cells of its own | 23,926 synthesized, 47,802 routed (open: `top_size`) | sign-off and `make check-slvt`, `make-signoff-10` |
 | Whole design | about 232,000 cells as placed | 285,554 (top and eight partitions) | `make check-slvt`, `make-signoff-10` |
@@ -165,6 +165,14 @@ and each mutant fails one. We found no legal stimulus for the other seven.
 | 22, 27 and 110 | they have the form of top survivors 11, 27 and 95 above | not worked through again |
 
 Weaknesses found on the way, not fixed:
+
+- The clock ECO stage removes the wires of the nets it touched before the
+  incremental global route, and every signal wire after it, so the first
+  removal may be redundant. It stays, since the layout of run
+  `make-signoff-10` was built with it and a change reruns the stage.
+- The bench writes out the `presetn` pulse in two places of the BIST tests
+  where one task would serve. It stays as signed off in run
+  `make-signoff-10`.
 
 - In `core_reset`, the check that a finished add survives a later reset
   (record 201) compares no lanes: the model no longer knows that row's value
